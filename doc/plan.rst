@@ -1,0 +1,176 @@
+IQC implementation plan
+=======================
+
+The block is built in two levels. ``iqc_lane`` is a hardened partition holding one lane's
+filter, placed eight times from one abstract. ``iqc_top`` holds the window distribution,
+the DAC output register, the tap banks and loader, both captures, the calibration engine,
+the APB slave and its bridge, and the clock and reset entry. The function is in the
+*IQC specification*; this document covers clocks, floorplan, budgets and test.
+
+Units
+-----
+
+================== ===================================================== ===========
+module             function                                              region
+================== ===================================================== ===========
+``iqc_window``     input, vector, history and window registers           north strip
+``iqc_lane``       five-tap widely-linear filter, active and shadow sets  lane array
+``iqc_tap_banks``  five 256 x 64 banks and their arbiter                 east block
+``iqc_tap_loader`` tap conversion and the tap bus                        east block
+``iqc_dac_capture`` three 128 x 64 single-port banks                     west block
+``iqc_lb_capture`` clk_obs write side, three two-clock 128 x 64 banks     west block
+``iqc_engine``     lag search, gain scaling and LMS fit                  west block
+``iqc_apb_slave``  APB3 slave and the pclk half of the bridge            east block
+``iqc_regs``       clk_dsp half of the bridge, registers and windows     east block
+================== ===================================================== ===========
+
+The SRAMs, clock gates, clock muxes, synchronizers and lockup latches sit behind wrappers
+(``iqc_sram_*``, ``iqc_clock_gate``, ``iqc_clock_mux``, ``iqc_sync``,
+``iqc_reset_sync``, ``iqc_lockup_latch``), so that a change of cell or macro stays in one
+file.
+
+Memories
+--------
+
+=================== ========= ======================= =============== =======================
+use                 instances macro                   size (um)       clocks
+=================== ========= ======================= =============== =======================
+tap banks           5         ``fakeram_256x64``      16.72 x 42.0    clk_dsp
+DAC-input capture   3         ``fakeram7_128x64``     16.72 x 21.6    clk_dsp
+loopback capture    3         ``fakeregfile_128x64``  8.36 x 33.6     write clk_obs, read clk_dsp
+=================== ========= ======================= =============== =======================
+
+Every macro has a typical-only timing view with a 218 ps access, so sign-off derates it by
+10%. Their pins are on one edge, on M4, and need 50 ps of hold at every corner. The kit's
+simulation models are missing or have other ports, so the project has its own models of
+all three.
+
+Clocks and modes
+----------------
+
+``clk_dsp`` and ``clk_obs`` run at 1.0625 GHz (941.2 ps) and are asynchronous to each
+other. ``pclk`` runs at 100 MHz, asynchronous to both. In scan shift mode ``test_mode`` is
+1 and ``scan_clk`` (100 MHz) reaches all three domains through one clock mux per domain
+at the east edge. In the ``func`` mode ``test_mode`` and ``scan_en`` are held at 0 by case
+analysis. In the ``shift`` mode ``test_mode`` is held at 1 and ``scan_en`` is a timed
+input with its own buffer tree.
+
+The clk_dsp tree runs as a buffered trunk from the east root to the centre of the lane
+array and fans out as an H-tree to the eight lane clock pins. SRAM clock pins hang on the
+register tree and not on a tree of their own, since a separate macro tree clocks them far
+from their flops. ``clk_obs`` runs from the east along the north strip to the west block.
+
+The clk_dsp budget at SS closes against the limits as one sum:
+
+==================================================== ========= ===============
+item                                                 budget    limit
+==================================================== ========= ===============
+top root to any lane clock pin                       245 ps
+lane clock pin to its sinks                          300 ps    350 ps
+latest clk_dsp sink from the top root (245 + 300)    545 ps    595 ps
+skew inside a lane                                   60 ps     80 ps
+H-tree mismatch between lane pins                    10 ps
+top flops outside the schedule, from the lanes' mean +/-20 ps  100 ps overall
+port registers of one interface, from their mean     +/-20 ps  30 ps (sign-off)
+==================================================== ========= ===============
+
+The worst unscheduled gap across the hierarchy is then 60 + 10 + 20 = 90 ps against the
+100 ps limit. Scheduled offsets are used only where a measured path needs them, each at
+most 120 ps from the balanced arrival. Window and tap-bus launch registers may run 0 to
+30 ps after the lane input registers, and DAC registers 0 to 30 ps before the lane output
+registers, to ease hold at the lane boundary. An early SRAM clock is adopted only for a
+read path that misses without it, after its hold cost at the macro inputs is counted
+against the hold-buffer budget.
+
+Port delays count from the mean clock arrival at each interface's port registers, as
+sign-off measures them. The integration notes give that arrival at SS and FF, which the
+up-converter and DAC clocks must match.
+
+Timing budget
+-------------
+
+A clk_dsp stage has 941.2 ps less 28 ps of setup uncertainty, less 5% derate on the
+clock and data paths. With about 100 ps of flop clock-to-output and setup at SS, a stage
+can hold about 700 ps of logic. Each lane stage is sized for that: a 10 x 12 product in
+carry-save form, a compressor tree over 2 x TAPS pairs, one 26-bit carry-propagate add,
+and a rounding and saturation stage.
+
+The lane's ports go straight to flops. A lane input therefore needs the flop's setup
+plus the wire inside the lane, and a lane output the flop's clock-to-output plus the
+wire, about 150 ps together, which leaves the top about 750 ps for the window and tap
+buses and the DAC path across the array.
+
+Floorplan
+---------
+
+The lanes form two rows of four with channels of 12 um or less. Column c (0 to 3, west to
+east) holds lane 2c in the north row and lane 2c+1 in the south row. The sample pins of
+lanes 2c and 2c+1 lie above column c and their DAC pins below it, so row-south windows
+and row-north outputs cross the other row on M7.
+
+==================== ==================================================================
+region               contents
+==================== ==================================================================
+north strip          input, vector, history and window registers, ``smp_*`` pins
+south strip          DAC output registers, capture write bus running west, ``dac_data`` pins
+west block           loopback input registers and capture, DAC-input capture, engine
+east block           APB, bridge, registers, tap banks, loader, clock muxes, reset synchronizers
+channels             repeaters and clock buffers only
+==================== ==================================================================
+
+The engine sits with both captures because it reads 384 bits a cycle from them, while it
+exchanges one 64-bit word at a time with the tap banks. The tap bus runs west over the
+lanes on the M6 tracks that the lanes leave free, with repeaters in the channels.
+
+First sizes, replaced by the trial netlist's counts in the run records: a lane of 24,000
+cells at about 0.13 um2 and 58% fills about 82 x 67 um. The array is then
+4 x 82 + 3 x 12 = 364 um wide and 2 x 67 + 12 = 146 um high. With 25 um strips and 63 um
+side blocks the top is 490 x 196 um, exactly 2.5:1. The east block takes the tap banks in
+two columns, each with its pin edge toward a channel.
+
+Lanes route M1 to M6, with every third M6 track kept free for the top by routing
+blockages in the lane flow, and supply straps on M6. The top routes M2 to M7 and uses M8
+and M9 for supply only.
+
+Power
+-----
+
+The static IR drop limit of 2% per rail is shared: 0.5% in the lane and 1.5% at the top.
+IR analysis counts 3 mW for each 256 x 64 macro and 2 mW for each 128 x 64 macro.
+
+Test
+----
+
+Full scan with ASAP7 scan flops, which have no asynchronous reset, so every functional
+flop resets synchronously. Each lane has two chains, wired straight to top ports, and the
+top has its own chains of at most 1,200 flops each. A chain that changes clock domain
+passes a lockup latch. ``scan_out`` is gated by ``scan_en``. Each reset input has a
+synchronizer with asynchronous assertion, outside the chains.
+
+Crossings
+---------
+
+Timing exceptions are placed only at synchronizer first stages and at the Gray pointer's
+synchronizer.
+
+=========== =========== ==============================================================
+from        to          signals
+=========== =========== ==============================================================
+reset ports each domain reset synchronizers; ``rst_dsp_n`` to a pclk flag,
+                        ``rst_obs_n`` to a clk_dsp flag
+pclk        clk_dsp     bridge request and flush request; held address, data and
+                        write bits
+clk_dsp     pclk        acknowledge and flush acknowledge; held read data and error;
+                        ``irq``
+clk_dsp     clk_obs     capture enable and held loopback delay
+clk_obs     clk_dsp     Gray row pointer; capture invalid mark
+=========== =========== ==============================================================
+
+Budgets
+-------
+
+- Hold buffers under 8% of standard-cell area at each level. Expect about one buffer for
+  each SRAM input (50 ps hold in the macro view) and one for each boundary bit at FF.
+- SLVT at most 32% of cells.
+- Starting utilization of the lane 58%.
+- Cells: lane about 24,000, top about 17,000 without its lanes.
