@@ -54,7 +54,7 @@ port                width        dir     function
 ``tap_data``        40           in      ``{a, b, c, d}``, or ``{16'b0, dc_I, dc_Q}``
 ``tap_index``       3            in      0 to TAPS-1 for taps, 7 for DC
 ``tap_we``          1            in      write ``tap_data`` into the shadow word
-``tap_swap``        1            in      swap active and shadow sets
+``tap_swap``        1            in      copy the shadow set into the active set
 ``scan_en``         1            in      shift enable
 ``scan_in``         2            in      chain inputs
 ``scan_out``        2            out     chain outputs
@@ -86,7 +86,7 @@ address  name         type  fields
  to 0x5C ``DC7``            0x40 + 4k
 ======== ============ ===== ==========================================================
 
-``ID`` reads 0x0000_2005 at TAPS = 5.
+``ID`` reads 0x0000_1A06 at TAPS = 6.
 A start bit written while the unit is busy sets the unit's error bit in ``STATUS`` and is
 otherwise ignored, except ``CAPTURE.start``, which restarts a running capture. A capture
 start while a fit runs is refused with ``capture_err``.

@@ -3,7 +3,7 @@ IQC specification
 
 The IQC block corrects I/Q imbalance and four-way interleave mismatch ahead of one
 8.5 GS/s interleaved DAC. Every ``clk_dsp`` cycle it takes a vector of eight complex
-samples, filters each sample with a widely-linear five-tap filter of its own lane, and
+samples, filters each sample with a widely-linear six-tap filter of its own lane, and
 sends eight corrected samples to the DAC. A calibration engine fits the filters from a
 capture of the DAC input and a capture of the observation receiver's loopback, and writes
 the result into tap banks. A loader copies one tap set from the banks into the eight lanes,
@@ -17,12 +17,15 @@ function, the number formats, the pipeline and the behaviour at resets.
 Parameters
 ----------
 
+``TAPS`` is a parameter of both levels. It is set to 6, the value in the accepted range
+of 4 to 6 that brings a lane nearest its planned size (see the README for the counts).
+
 ============ ========= ===================================================================
 name         value     meaning
 ============ ========= ===================================================================
-``TAPS``     5         taps per lane, 4 to 6
-``SETS``     32        tap sets, floor(1280 / (8 x TAPS)): 40, 32 or 26
-``HIST``     2         window samples before the centre, floor(TAPS / 2)
+``TAPS``     6         taps per lane, 4 to 6
+``SETS``     26        tap sets, floor(1280 / (8 x TAPS)): 40, 32 or 26
+``HIST``     3         window samples before the centre, floor(TAPS / 2)
 ``AHEAD``    2         window samples after the centre, TAPS - 1 - HIST
 ============ ========= ===================================================================
 
@@ -108,7 +111,8 @@ Tap sets and the swap
 Each lane holds an active and a shadow set: TAPS coefficient words of 40 bits
 ``{a, b, c, d}`` and one DC word of 24 bits ``{dc_I, dc_Q}``. ``tap_we`` writes
 ``tap_data`` into the shadow word ``tap_index`` (0 to TAPS-1 for taps, 7 for DC, which
-uses bits 23 to 0). When ``tap_swap`` is high in cycle n, the window presented on
+uses bits 23 to 0). The swap copies the shadow set into the active set, and the shadow
+set keeps its contents. When ``tap_swap`` is high in cycle n, the window presented on
 ``win_data`` in cycle n + 1 and every later window use the new coefficients, and the
 DC half follows two cycles later, so that every output sample comes from exactly one set.
 A write to the shadow set in the cycle of the swap is lost from the new active set.
@@ -119,9 +123,9 @@ Tap banks
 ---------
 
 Five single-port banks of 256 x 64 bits hold SETS x 8 x TAPS tap words. Word
-w = (set x 8 + lane) x TAPS + tap lies in bank w mod 5 at row w div 5, so any TAPS
-consecutive words lie in different banks and the loader reads one lane's words in one
-cycle. At ``TAPS`` = 5 the words of lane l of set s are row 8s + l of all five banks.
+w = (set x 8 + lane) x TAPS + tap lies in bank w mod 5 at row w div 5, so any five
+consecutive words lie in different banks and the loader reads five words a cycle. At
+``TAPS`` = 6 a lane's words take two reads, the first five words and then the sixth.
 The DC words are not in the banks: they are the eight ``DC`` registers.
 
 Three requesters share each bank, in this fixed order of priority: loader, engine, APB.
@@ -132,9 +136,9 @@ Tap loader
 ----------
 
 A write of ``LOAD`` with bit 31 set starts a load of set ``LOAD.set``. For each lane 0 to
-7 the loader reads the lane's TAPS words in one cycle, converts them, and sends them on
+7 the loader reads the lane's TAPS words (in two cycles at TAPS = 6), converts them, and sends them on
 the tap bus one word a cycle, tap 0 first, followed by the lane's DC word from its ``DC``
-register. At TAPS = 5 a lane takes 8 cycles and a load about 64. When the last lane is
+register. A load takes about 8 x (TAPS + 3) cycles. When the last lane is
 written the load is complete and the swap is pending. The swap is sent to all lanes with
 the first vector that carries ``smp_frame`` after that: the vector with the strobe is the
 first output made from the new set (taps and DC). A frame strobe during a load does

@@ -1,7 +1,7 @@
 import numpy as np
 
 # PARAMETERS
-TAPS = 5
+TAPS = 6
 LANES = 8
 BANKS = 5
 ROWS = 128
@@ -16,7 +16,6 @@ LOOP_WINDOW = 0xA000
 
 
 def history(taps=TAPS):
-    # Follows the windows listed for TAPS 4, 5 and 6 (k-2..k+1, k-2..k+2, k-3..k+2).
     return taps // 2
 
 

@@ -18,9 +18,9 @@ IMAGE = channel.polar(0.04, 30.0)
 LOOP_GAIN = channel.polar(0.5, 40.0)
 
 
-def identity_fields(tap=iqc.history()):
-    fields = np.zeros((iqc.LANES, iqc.TAPS, 4), dtype=np.int64)
-    fields[:, tap, 0] = 16384
+def identity_fields(tap=None, taps=iqc.TAPS):
+    fields = np.zeros((iqc.LANES, taps, 4), dtype=np.int64)
+    fields[:, iqc.history(taps) if tap is None else tap, 0] = 16384
     return fields
 
 
@@ -84,28 +84,46 @@ class ModelTest(unittest.TestCase):
         valid = np.array([1, 1, 0, 1, 1, 1, 0, 0, 1, 1], dtype=bool)
         stream = iqc.sample_stream(vectors, valid)
         zero_dc = np.zeros((iqc.LANES, 2), dtype=np.int64)
-        for tap in range(iqc.TAPS):
-            output = iqc.filter_vectors(vectors, valid, iqc.convert_taps(identity_fields(tap)), zero_dc)
-            for t in range(1, 9):
-                for lane in range(iqc.LANES):
-                    sample = stream[8 * t + lane - iqc.history() + tap]
-                    self.assertEqual(output[t - 1, lane].tolist(), sample.tolist())
+        for taps in (4, 5, 6):
+            for tap in range(taps):
+                output = iqc.filter_vectors(vectors, valid, iqc.convert_taps(identity_fields(tap, taps)), zero_dc)
+                for t in range(1, 9):
+                    for lane in range(iqc.LANES):
+                        sample = stream[8 * t + lane - iqc.history(taps) + tap]
+                        self.assertEqual(output[t - 1, lane].tolist(), sample.tolist())
 
     def test_word_map(self):
-        self.assertEqual(iqc.sets(), 32)
+        self.assertEqual((iqc.sets(), iqc.sets(5), iqc.sets(4)), (26, 32, 40))
         self.assertEqual((iqc.history(4), iqc.history(5), iqc.history(6)), (2, 2, 3))
+        self.assertEqual((iqc.ahead(4), iqc.ahead(5), iqc.ahead(6)), (1, 2, 2))
+        for taps in (4, 5, 6):
+            words = [iqc.word_index(s, lane, tap, taps)
+                     for s in range(iqc.sets(taps)) for lane in range(iqc.LANES) for tap in range(taps)]
+            self.assertEqual(words, list(range(len(words))))
+            places = [iqc.bank_location(w) for w in words]
+            self.assertLess(max(row for _, row in places), 256)
+            for first in range(len(places) - iqc.BANKS + 1):
+                self.assertEqual(len({bank for bank, _ in places[first:first + iqc.BANKS]}), iqc.BANKS)
+
+        # at TAPS = 5 a lane is one row of all five banks
         for set_index in (0, 7, 31):
             for lane in range(iqc.LANES):
-                places = [iqc.bank_location(iqc.word_index(set_index, lane, tap)) for tap in range(iqc.TAPS)]
-                self.assertEqual(sorted(bank for bank, _ in places), list(range(iqc.BANKS)))
+                places = [iqc.bank_location(iqc.word_index(set_index, lane, tap, 5)) for tap in range(5)]
                 self.assertEqual({row for _, row in places}, {8 * set_index + lane})
+
+        # at TAPS = 6 the sixth word shares the bank of the first, one row on
+        for lane in range(iqc.LANES):
+            first = iqc.bank_location(iqc.word_index(25, lane, 0))
+            sixth = iqc.bank_location(iqc.word_index(25, lane, 5))
+            self.assertEqual(sixth, (first[0], first[1] + 1))
 
     def test_packing_and_captures(self):
         self.assertEqual(iqc.history() + iqc.ahead(), iqc.TAPS - 1)
         self.assertEqual(iqc.unpack_coef_word(iqc.pack_coef_word([-512, 511, -1, 0])), [-512, 511, -1, 0])
         self.assertEqual(iqc.window_word([[1, -1], [0, 0], [0, 0], [0, 0], [-2048, 2047]]),
                          0x8007FF << 96 | 0x001FFF)
-        self.assertEqual(iqc.tap_window_address(iqc.word_index(31, 7, 4)), 0x4000 + 8 * 1279)
+        self.assertEqual(iqc.tap_window_address(iqc.word_index(25, 7, 5)), 0x66F8)
+        self.assertEqual(iqc.tap_window_address(iqc.word_index(31, 7, 4, 5)), 0x4000 + 8 * 1279)
 
         rng = np.random.default_rng(16)
         vectors = rng.integers(-2048, 2048, (140, iqc.LANES, 2))
@@ -139,13 +157,18 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(iqc.lag_search(d, u), -5)
 
     def test_fit_against_float(self):
+        for taps in (4, 5, 6):
+            with self.subTest(taps=taps):
+                self.check_fit_against_float(taps)
+
+    def check_fit_against_float(self, taps):
         rng = np.random.default_rng(14)
         stream = rng.integers(-1200, 1200, (iqc.SAMPLES + 40, 2))
         loop = channel.loopback(stream, LOOP_GAIN, RAILS, IMAGE)
         d = stream[20:20 + iqc.SAMPLES]
         u = loop[18:18 + iqc.SAMPLES]
         gain = channel.gain_word_fields(LOOP_GAIN)
-        fields = identity_fields() + rng.integers(-300, 300, (iqc.LANES, iqc.TAPS, 4))
+        fields = identity_fields(taps=taps) + rng.integers(-300, 300, (iqc.LANES, taps, 4))
         mu_shift = 8
         new, lag = iqc.fit(fields, d, u, gain, mu_shift)
         self.assertEqual(lag, 2)
@@ -205,7 +228,7 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(check_filter_case(directory, truncated), [len(truncated)])
 
     def test_fit_cases(self):
-        for name, lag in (("fit", -5), ("fit2", -10)):
+        for name, lag in (("fit", -5), ("fit2", -10), ("fit3", -12)):
             directory = CASES / name
             d = np.tile(iqc.unpack_vector(iqc.read_hex(directory / "d_row.hex")[0]), (iqc.ROWS, 1))
             u = np.tile(iqc.unpack_vector(iqc.read_hex(directory / "u_row.hex")[0]), (iqc.ROWS, 1))
@@ -215,6 +238,37 @@ class ModelTest(unittest.TestCase):
             self.assertEqual(found, lag)
             self.assertEqual(iqc.read_hex(directory / "expected_lag.hex"), [iqc.lag_field(lag)])
             self.assertEqual(iqc.mismatches(iqc.read_hex(directory / "expected_words.hex"), words), [])
+
+    def test_largest_gradient(self):
+        # one sum term is at most 2^19, so 124 of them stay below half the 28-bit limit
+        term = iqc.round21(iqc.cmul_conj(np.array([-32768, -32768]), np.array([-2048, -2048])))
+        self.assertEqual(term.tolist(), [1 << 19, 0])
+        bound = (iqc.FIT_LAST - iqc.FIT_FIRST + 1) << 19
+        self.assertLess(bound, 1 << 26)
+
+        # fit3 reaches that bound with every error saturated
+        directory = CASES / "fit3"
+        fields = np.array([iqc.unpack_tap_word(w) for w in iqc.read_hex(directory / "start_words.hex")])
+        d = np.tile(iqc.unpack_vector(iqc.read_hex(directory / "d_row.hex")[0]), (iqc.ROWS, 1))
+        u = np.tile(iqc.unpack_vector(iqc.read_hex(directory / "u_row.hex")[0]), (iqc.ROWS, 1))
+        gain = iqc.unpack_fields(iqc.read_hex(directory / "gain.hex")[0], 16, 2)
+        e, _, grad = iqc.fit_terms(fields.reshape(iqc.LANES, iqc.TAPS, 4), d, u, gain, -12)
+        self.assertTrue(np.all((e == 32767) | (e == -32768)))
+        self.assertEqual(np.max(np.abs(grad)), bound)
+
+    def test_wordmap_case(self):
+        directory = CASES / "wordmap"
+        words = iqc.read_hex(directory / "tap_words.hex")
+        banks = iqc.read_hex(directory / "bank.hex")
+        rows = iqc.read_hex(directory / "row.hex")
+        addresses = iqc.read_hex(directory / "address.hex")
+        self.assertEqual(len(set(words)), iqc.LANES * iqc.TAPS)
+        self.assertEqual(addresses[0], 0x4000 + 8 * iqc.LANES * iqc.TAPS * (iqc.sets() - 1))
+        self.assertEqual(addresses[-1], 0x4000 + 8 * (iqc.LANES * iqc.TAPS * iqc.sets() - 1))
+        for line, (bank, row, address) in enumerate(zip(banks, rows, addresses)):
+            self.assertEqual(address, 0x4000 + 8 * (iqc.BANKS * row + bank))
+            if line % iqc.TAPS == 0:
+                self.assertEqual(len(set(banks[line:line + iqc.BANKS])), iqc.BANKS)
 
 
 if __name__ == "__main__":

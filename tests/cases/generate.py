@@ -154,10 +154,42 @@ def convert_case():
 
 
 # FIT CASES
-def fit_case(name, seed, gain, delay, level, mu_shift):
+def drift_start(seed, level):
+    """Start set near identity and a random stimulus row within +-level."""
     rng = random.Random(seed)
     fields = np.array([near_identity(rng, 600, 400, 200) for _ in range(iqc.LANES)], dtype=np.int64)
     row = uniform_samples(rng, iqc.LANES, -level, level)
+    return fields, row
+
+
+def q14(value):
+    return int(np.clip(value * ONE, -32768, 32767))
+
+
+def correlated_start(seed):
+    """Full-scale row of random signs, with taps that add every window sample in phase with the centre."""
+    rng = random.Random(seed)
+    row = np.array([[rng.choice([-2048, 2047]) for _ in range(2)] for _ in range(iqc.LANES)], dtype=np.int64)
+    signs = np.sign(row)
+    fields = np.zeros((iqc.LANES, iqc.TAPS, 4), dtype=np.int64)
+    for lane in range(iqc.LANES):
+        centre = complex(*signs[lane])
+        for tap in range(iqc.TAPS):
+            other = complex(*signs[(lane - iqc.history() + tap) % iqc.LANES])
+
+            # h = 2 x_centre / x_other, so every tap adds twice the centre sample
+            h = centre * other.conjugate()
+            fields[lane, tap, 0:2] = [q14(h.real), q14(h.imag)]
+
+            # From lane 4 on, g starts at 0.25 along its own gradient, so the fit saturates it.
+            if lane >= iqc.LANES // 2:
+                g = -centre * other / 8
+                fields[lane, tap, 2:4] = [q14(g.real), q14(g.imag)]
+    return fields, row
+
+
+def fit_case(name, start, gain, delay, mu_shift):
+    fields, row = start
     vectors = np.repeat(row[None], 3, axis=0)
     d_row = iqc.filter_vectors(vectors, np.ones(3, dtype=bool), iqc.convert_taps(fields),
                                np.zeros((iqc.LANES, 2), dtype=np.int64))[0]
@@ -181,6 +213,20 @@ def fit_case(name, seed, gain, delay, level, mu_shift):
     }
 
 
+# WORD MAP
+def wordmap_case():
+    rng = random.Random(6)
+    set_index = iqc.sets() - 1
+    fields = [random_fields(rng, 32768) for _ in range(iqc.LANES * iqc.TAPS)]
+    places = [iqc.word_index(set_index, lane, tap) for lane in range(iqc.LANES) for tap in range(iqc.TAPS)]
+    return {
+        "wordmap/tap_words.hex": tap_lines(fields),
+        "wordmap/bank.hex": iqc.hex_lines([iqc.bank_location(w)[0] for w in places], 4),
+        "wordmap/row.hex": iqc.hex_lines([iqc.bank_location(w)[1] for w in places], 8),
+        "wordmap/address.hex": iqc.hex_lines([iqc.tap_window_address(w) for w in places], 16),
+    }
+
+
 # WORKLOAD
 def workload_case():
     rng = random.Random(4)
@@ -195,8 +241,10 @@ def build():
     files = {}
     files.update(filter_case())
     files.update(convert_case())
-    files.update(fit_case("fit", 3, channel.polar(0.5, 40.0), 3, 1800, 6))
-    files.update(fit_case("fit2", 5, channel.polar(2.0, -20.0), 6, 700, 3))
+    files.update(fit_case("fit", drift_start(3, 1800), channel.polar(0.5, 40.0), 3, 6))
+    files.update(fit_case("fit2", drift_start(5, 700), channel.polar(2.0, -20.0), 6, 3))
+    files.update(fit_case("fit3", correlated_start(11), channel.polar(0.5, 40.0), 4, 8))
+    files.update(wordmap_case())
     files.update(workload_case())
     return files
 
