@@ -87,7 +87,9 @@ address  name         type  fields
 ======== ============ ===== ==========================================================
 
 ``ID`` reads 0x0000_1A06 at TAPS = 6.
-A start bit written while the unit is busy sets the unit's error bit in ``STATUS`` and is
+A ``LOAD`` or ``FIT`` start with a set of SETS or more sets the unit's error bit in
+``STATUS`` and does nothing else. A start bit written while the unit is busy sets the
+unit's error bit in ``STATUS`` and is
 otherwise ignored, except ``CAPTURE.start``, which restarts a running capture. A capture
 start while a fit runs is refused with ``capture_err``.
 
@@ -114,7 +116,9 @@ APB and engine on one tap word    order free: each access is whole, so a read re
 loader and engine on one set      order free per word; the load copies old or new words
 DAC capture bank: capture, engine capture first; an APB read waits until the capture ends,
 and APB                           up to 128 cycles
-loop capture read: engine, APB    engine first; reads never wait for the writer
+capture reads: engine and APB     engine first; during the lag search the engine reads every
+                                  cycle, so an APB read of either capture waits up to about
+                                  3,100 cycles; loop capture reads never wait for the writer
 ``smp_frame`` during a load       ignored; the swap waits for the first strobe after the load
 capture start during a capture    restarts both captures from row 0
 capture start during a fit        refused, ``capture_err``

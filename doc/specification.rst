@@ -239,7 +239,8 @@ its clock. The functional flops reset synchronously.
 
 ``rst_dsp_n`` alone. The clk_dsp logic and the lanes reset: tap sets to zero, loads,
 captures and fits abandoned, registers to their reset values. The sample input is not
-accepted (taken as zero vectors) and ``dac_data`` is zero. The tap banks and capture banks
+accepted (taken as zero vectors) and ``dac_data`` is zero during the reset and for six
+cycles after it, while the lanes' pipelines drain. The tap banks and capture banks
 keep their contents. A pclk flag, asserted asynchronously, makes every APB access that
 overlaps the reset end with ``pslverr``. A write so ended has been performed completely or
 not at all. When the flag drops, the pclk side runs the flush handshake below before it

@@ -3,6 +3,7 @@ module iqc_apb_slave (
   input  logic        pclk,
   input  logic        presetn_sync,
   input  logic        rst_dsp_n_raw,
+  input  logic        test_mode,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -24,13 +25,12 @@ module iqc_apb_slave (
 );
 
   // CORE RESET FLAG
-  // Tied out of test mode, so rst_dsp_n must be held high while scan shifts.
   logic core_ready;
 
   iqc_reset_sync u_core_flag (
     .clk         (pclk),
     .rst_async_n (rst_dsp_n_raw),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .rst_n       (core_ready)
   );
 

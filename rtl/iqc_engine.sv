@@ -1,6 +1,6 @@
 // Calibration engine: lag search, loopback gain scaling and LMS fit of the tap words.
 module iqc_engine #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic              clk,
   input  logic              rst_n,

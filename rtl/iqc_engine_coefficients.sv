@@ -1,6 +1,6 @@
 // Coefficients of the lane being fitted, with their gradient step.
 module iqc_engine_coefficients #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -1,6 +1,6 @@
 // Capture reads for the lag search and for the loopback windows of the fit.
 module iqc_engine_fetch #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic              clk,
   input  logic              rst_n,

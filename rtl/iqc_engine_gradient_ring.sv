@@ -1,6 +1,6 @@
 // Ring of gradient sums, one saturating add from tail to head per term.
 module iqc_engine_gradient_ring #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic               clk,
   input  logic               shift,      // add the term to the tail and rotate

@@ -1,6 +1,6 @@
 // Fit control: phases, sample schedule and tap bank access of the calibration engine.
 module iqc_engine_sequencer #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Gain scaling of the loopback window and the window buffers of the fit.
 module iqc_engine_window #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

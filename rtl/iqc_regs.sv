@@ -1,6 +1,6 @@
 // Control registers, memory windows and the clk_dsp half of the register bridge.
 module iqc_regs #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -351,25 +351,36 @@ module iqc_regs #(
   end
 
   // START PULSES
-  // A capture start during a fit is refused here, the loader and the engine refuse their own.
+  // A capture start during a fit and a start with a set past the last are refused here;
+  // the loader and the engine refuse a start while busy themselves.
   logic load_start_q;
   logic cap_start_q;
   logic fit_start_q;
+  logic load_refused_q;
+  logic fit_refused_q;
   logic start_write;
   logic capture_refused;
+  logic load_set_valid;
+  logic fit_set_valid;
 
   assign start_write = register_write & wdata_s[31];
   assign capture_refused = start_write & (register_index == REG_CAPTURE) & fit_busy;
+  assign load_set_valid = wdata_s[4:0] < 5'(SETS);
+  assign fit_set_valid = wdata_s[20:16] < 5'(SETS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_start_q <= 1'b0;
       cap_start_q <= 1'b0;
       fit_start_q <= 1'b0;
+      load_refused_q <= 1'b0;
+      fit_refused_q <= 1'b0;
     end else begin
-      load_start_q <= start_write & (register_index == REG_LOAD);
+      load_start_q <= start_write & (register_index == REG_LOAD) & load_set_valid;
       cap_start_q <= start_write & (register_index == REG_CAPTURE) & !fit_busy;
-      fit_start_q <= start_write & (register_index == REG_FIT);
+      fit_start_q <= start_write & (register_index == REG_FIT) & fit_set_valid;
+      load_refused_q <= start_write & (register_index == REG_LOAD) & !load_set_valid;
+      fit_refused_q <= start_write & (register_index == REG_FIT) & !fit_set_valid;
     end
   end
 
@@ -378,7 +389,7 @@ module iqc_regs #(
   logic [5:0] status_clear;
   logic       irq_q;
 
-  assign status_set = {fit_err, capture_refused, load_err, fit_done, cap_done, load_done};
+  assign status_set = {fit_err | fit_refused_q, capture_refused, load_err | load_refused_q, fit_done, cap_done, load_done};
   assign status_clear = (register_write && register_index == REG_STATUS) ? wdata_s[5:0] : 6'd0;
 
   always_ff @(posedge clk) begin
