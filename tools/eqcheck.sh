@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -euo pipefail
+top=$1
+netlist=$2
+stages=$3
+work=$4
+shift 4
+
+# The checker refuses paths through links and inputs in its own folder: it runs in the
+# real folder, with its inputs one folder below.
+work=$(realpath -m "$work")
+case "$work" in
+  "$(realpath build)"/*) ;;
+  *) echo "eqcheck.sh: the work folder $work must lie in build/" >&2; exit 2 ;;
+esac
+rm -rf "$work"
+mkdir -p "$work/in"
+cp -r "$stages" "$work/in/stages"
+
+libs=()
+for vt in RVT LVT SLVT; do
+  for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*; do
+    libs+=("$lib")
+  done
+done
+for macro in ${MACROS:-}; do
+  libs+=("$FLOW_HOME/platforms/asap7/lib/NLDM/$macro.lib")
+done
+
+# REFERENCE
+# Scan outputs are left out of both sides: the RTL ties them low and the layout drives
+# them from the chains.
+gatesyn ref --threads "${THREADS:-4}" --top "$top" --remove-port scan_out -o "$work/in/ref.v" "$@"
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text = re.sub(r'\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;', r'wire\1 scan_out;', text)
+text = re.sub(r'(module\s+\w+\s*\()([^;]*?)\);', lambda m: m.group(1) + ','.join(p for p in m.group(2).split(',') if p.strip() != 'scan_out') + ');', text, count=1)
+open(sys.argv[2], 'w').write(text)
+PYTHON
+
+# JOB
+clocks=$(IFS=,; echo "${CLOCKS:-clk_dsp}")
+sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$(IFS=,; echo "${libs[*]}")|" -e "s|@CLOCKS@|$clocks|" \
+    -e "s|@WALL@|${WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" "$(dirname "$0")/eqcheck.yaml" > "$work/job.yaml"
+
+cd "$work"
+eqcheck --config job.yaml
