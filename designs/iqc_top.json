@@ -1,0 +1,119 @@
+{
+ "top": "iqc_top",
+ "files": [
+  "rtl/iqc_apb_slave.sv",
+  "rtl/iqc_capture_obs.sv",
+  "rtl/iqc_clock_gate.sv",
+  "rtl/iqc_clock_mux.sv",
+  "rtl/iqc_dac_capture.sv",
+  "rtl/iqc_engine.sv",
+  "rtl/iqc_engine_accumulator.sv",
+  "rtl/iqc_engine_cmul.sv",
+  "rtl/iqc_engine_coefficients.sv",
+  "rtl/iqc_engine_fetch.sv",
+  "rtl/iqc_engine_gradient_ring.sv",
+  "rtl/iqc_engine_lag_select.sv",
+  "rtl/iqc_engine_sequencer.sv",
+  "rtl/iqc_engine_window.sv",
+  "rtl/iqc_lane.sv",
+  "rtl/iqc_lane_compressor.sv",
+  "rtl/iqc_lane_product.sv",
+  "rtl/iqc_lane_tap_sets.sv",
+  "rtl/iqc_lb_capture.sv",
+  "rtl/iqc_lockup_latch.sv",
+  "rtl/iqc_regs.sv",
+  "rtl/iqc_reset_sync.sv",
+  "rtl/iqc_sram_dcap.sv",
+  "rtl/iqc_sram_lcap.sv",
+  "rtl/iqc_sram_tap.sv",
+  "rtl/iqc_sync.sv",
+  "rtl/iqc_tap_banks.sv",
+  "rtl/iqc_tap_loader.sv",
+  "rtl/iqc_top.sv",
+  "rtl/iqc_window.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_dsp",
+   "period_ns": 0.94118,
+   "target_ns": 0.94118
+  },
+  {
+   "port": "clk_obs",
+   "period_ns": 0.94118,
+   "target_ns": 0.94118
+  },
+  {
+   "port": "pclk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": null,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_dsp_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_obs_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "iqc_tb",
+  "files": [
+   "sim/fakeram7_128x64.sv",
+   "sim/fakeram_256x64.sv",
+   "sim/fakeregfile_128x64.sv",
+   "tb/iqc_tb.sv",
+   "tb/iqc_tb_apb.sv",
+   "tb/iqc_tb_clock.sv",
+   "tb/iqc_tb_loopback.sv",
+   "tb/iqc_tb_stream.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/iqc_model.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeram7_128x64",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/iqc_top.sdc",
+   "constraints/iqc_top_shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,71 @@
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-picture clean-top
+
+# TOP FILES
+# The lanes are read as their abstract and timing view, so the top leaves their RTL out
+# but for the module itself.
+TOP := build/iqc_top
+TOP_RTL := $(filter-out $(wildcard rtl/iqc_lane_*.sv),$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := constraints/iqc_top.sdc constraints/iqc_top_shift.sdc
+TOP_CELLS := $(sort $(wildcard flow/cells/*.v))
+LANE_LEF := $(LANE)/iqc_lane.lef
+LANE_LIB := $(LANE)/iqc_lane_ss.lib
+LANE_VIEWS := $(LANE_LEF) $(LANE_LIB) flow/top/lane_views.tcl
+
+export LANE_LEF LANE_LIB
+$(TOP)/%: DESIGN := iqc_top
+$(TOP)/%: RESULTS := $(TOP)
+$(TOP)/%: FUNC_SDC := constraints/iqc_top.sdc
+$(TOP)/%: SHIFT_SDC := constraints/iqc_top_shift.sdc
+$(TOP)/%: MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
+
+# TOP STAGES
+$(TOP)/1_synth.sha: $(LANE_LIB) FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_CELLS) $(LANE_LIB) tools/synth.tcl tools/tools.mk flow/common/dont_use.tcl
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha
+	$(call stage,$(SYNTH_RUN) iqc_top $(TOP) $(SYNTH_THREADS) constraints/iqc_top.sdc $(TOP_RTL),top synthesis,$(TOP)/1_synth.log)
+
+$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
+	@scripts/stamp.sh $@ $(TOP)/1_synth.sha flow/top/2_floorplan.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC) tools/tools.mk
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
+	$(call stage,$(ROUTER_RUN) flow/top/2_floorplan.tcl,top floorplan,$(TOP)/2_floorplan.log)
+
+$(TOP)/3_pdn.sha: $(TOP)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/2_floorplan.sha flow/top/3_pdn.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.sha
+	$(call stage,$(ROUTER_RUN) flow/top/3_pdn.tcl,top power grid,$(TOP)/3_pdn.log)
+
+$(TOP)/4_scan.sha: $(TOP)/3_pdn.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/3_pdn.sha flow/top/4_scan.tcl flow/common/scan_swap.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/4_scan.odb: $(TOP)/4_scan.sha
+	$(call stage,$(ROUTER_RUN) flow/top/4_scan.tcl,top scan flops,$(TOP)/4_scan.log)
+
+$(TOP)/5_1_global.sha: $(TOP)/4_scan.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/4_scan.sha flow/top/5_1_global.tcl flow/top/regions.tcl flow/common/scan_stitch.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/5_1_global.odb: $(TOP)/5_1_global.sha
+	$(call stage,$(ROUTER_RUN) flow/top/5_1_global.tcl,top global placement and chains,$(TOP)/5_1_global.log)
+
+$(TOP)/5_place.sha: $(TOP)/5_1_global.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/5_1_global.sha flow/top/5_place.tcl flow/common/checks.tcl flow/common/reports.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/5_place.odb: $(TOP)/5_place.sha
+	$(call stage,$(ROUTER_RUN) flow/top/5_place.tcl,top placement,$(TOP)/5_place.log)
+
+$(TOP)/place.png: $(TOP)/5_place.odb flow/top/picture.tcl
+	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set in tools/tools.mk))
+	PICTURE_DEF=$(TOP)/5_place.def PICTURE=$(abspath $@) $(PICTURE_RUN) flow/top/picture.tcl > $(TOP)/picture.log 2>&1
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-scan: $(TOP)/4_scan.odb
+top-place: $(TOP)/5_place.odb
+top-picture: $(TOP)/place.png
+top: top-place
+
+clean-top:
+	rm -rf $(TOP)
