@@ -38,7 +38,10 @@ R9   high     All SRAM clocks 120 ps early put about 600 macro      SRAM clock p
               inputs short of hold, most of the hold-buffer budget. offsets only for a measured path.
 R10  high     Top skew, lane skew and H-tree mismatch summed past   One closing budget in the plan (Clocks and  open: flat timing script
               100 ps; lane insertion past 595 ps.                   modes).
-R11  medium   The first floorplan was 2.37:1, not 2.5:1.            63 um side blocks give 490 x 196 um.        CI floorplan check
+R11  medium   The first floorplan was 2.37:1, not 2.5:1.            The outline is derived from the lane's      CI floorplan check
+                                                                    abstract so that it stays 2.5:1; with the
+                                                                    trial lane (58.9 x 48.5 um) it is
+                                                                    403.0 x 161.2 um.
 ==== ======== ===================================================== ========================================== ===========================
 
 Second review

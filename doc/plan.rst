@@ -142,8 +142,11 @@ Test
 ----
 
 Full scan with ASAP7 scan flops, which have no asynchronous reset, so every functional
-flop resets synchronously. Each lane has two chains, wired straight to top ports, and the
-top has its own chains of at most 1,200 flops each. A chain that changes clock domain
+flop resets synchronously. Each lane has two chains, wired straight to top ports 0 to 15,
+and the top has its own chains of at most 1,200 flops each on ports 16 to 23: six in
+clk_dsp, one in clk_obs and one in pclk. The trial netlist has about 6,700 top flops, so
+six clk_dsp chains keep each under 1,200, and a chain that stays in one domain needs no
+lockup latch. A chain that changes clock domain
 passes a lockup latch. ``scan_out`` is gated by ``scan_en``. Each reset input has a
 synchronizer with asynchronous assertion, outside the chains.
 

@@ -1,7 +1,7 @@
 // I/Q and interleave mismatch precompensator with its calibration engine and APB access.
 module iqc_top #(
   parameter int TAPS = 6,
-  parameter int SCAN_CHAINS = 20
+  parameter int SCAN_CHAINS = 24
 ) (
   input  logic                   clk_dsp,
   input  logic                   clk_obs,

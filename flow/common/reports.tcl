@@ -9,8 +9,14 @@ foreach scene {func_ss shift_ss} {
     set total [expr {$total + [get_property $path slack]}]
     incr failing
   }
-  set paths [find_timing_paths -path_delay max -scenes $scene]
-  set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  # The paths come grouped by clock, so the worst is the least over all groups.
+  set slack none
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {
+    set value [get_property $path slack]
+    if {$slack eq "none" || $value < $slack} {
+      set slack [format %.1f $value]
+    }
+  }
   puts $summary [format "%s worst setup slack %s ps, total negative slack %.1f ps, %d failing endpoints" $scene $slack $total $failing]
   report_checks -path_delay max -scenes $scene -group_path_count 5 > $::env(RESULTS)/timing_$scene.rpt
 }
