@@ -21,3 +21,7 @@ EQUIV_FILES := tools/eqcheck.sh tools/eqcheck.yaml
 
 # SIMULATION
 SIM := poppy
+
+# PICTURES
+# The router draws no picture, so the open layout tool renders the placed DEF.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
