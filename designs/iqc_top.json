@@ -51,7 +51,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -90,7 +90,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=filter",
+   "+test=taps_map",
+   "+test=fit +case=fit",
+   "+test=fit +case=fit2",
+   "+test=fit +case=fit3",
+   "+test=loopback",
+   "+test=loopback +obs_ps=937 +obs_phase_ps=517 +obs_jitter_ps=40",
+   "+test=loopback +obs_ps=945 +obs_phase_ps=233",
+   "+test=apb",
+   "+test=resets_apb",
+   "+test=resets_domains"
   ]
  },
  "spec": "doc/specification.rst",
@@ -98,7 +109,8 @@
  "macros": [
   "fakeram_256x64",
   "fakeram7_128x64",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "iqc_lane"
  ],
  "platform": "asap7",
  "flow": {

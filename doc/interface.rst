@@ -123,7 +123,10 @@ capture reads: engine and APB     engine first; during the lag search the engine
 capture start during a capture    restarts both captures from row 0
 capture start during a fit        refused, ``capture_err``
 fit start during a capture        refused, ``fit_err``
-APB access during ``rst_dsp_n``   ends with ``pslverr``; a write is done fully or not at all
-first APB access after a reset    accepted; after ``presetn`` or ``rst_dsp_n`` it waits for the
-                                  flush handshake, a few pclk cycles
+APB access during ``rst_dsp_n``   ends with ``pslverr`` while the APB side sees the reset (see
+                                  the specification's Resets section); a write is done fully or
+                                  not at all
+first APB access after a reset    after ``presetn``: accepted, and it waits for the flush
+                                  handshake; after ``rst_dsp_n``: ends with ``pslverr`` within
+                                  four pclk edges of the release, accepted after that
 ================================= ==========================================================

@@ -241,10 +241,21 @@ its clock. The functional flops reset synchronously.
 captures and fits abandoned, registers to their reset values. The sample input is not
 accepted (taken as zero vectors) and ``dac_data`` is zero during the reset and for six
 cycles after it, while the lanes' pipelines drain. The tap banks and capture banks
-keep their contents. A pclk flag, asserted asynchronously, makes every APB access that
-overlaps the reset end with ``pslverr``. A write so ended has been performed completely or
-not at all. When the flag drops, the pclk side runs the flush handshake below before it
-starts a new access.
+keep their contents. A pclk flag, asserted asynchronously and then passed through two
+pclk flops, tells the APB side of the reset. The APB side therefore sees the reset from
+the second rising pclk edge after ``rst_dsp_n`` falls to the fourth rising pclk edge after
+it rises, and in that time:
+
+- an access in progress ends with ``pslverr`` in the next cycle (and no access lasts
+  fewer than four cycles), and an access that starts ends with ``pslverr`` in its fourth
+  cycle;
+- such an access does nothing more; a write that clk_dsp had performed before its reset
+  stays performed, so a write ended this way is done completely or not at all;
+- an access that completes before the second edge completes normally.
+
+When the reset is no longer seen, the pclk side runs the flush handshake below, and an
+access that starts then waits for it. Firmware that needs the first access after a clk_dsp
+reset to succeed must wait five pclk cycles after releasing ``rst_dsp_n``.
 
 ``rst_obs_n`` alone. The clk_obs side stops writing and ignores ``lb_data``; a running
 loopback capture is marked invalid through its own flag into clk_dsp. The row pointer
