@@ -129,8 +129,8 @@ consecutive words lie in different banks and the loader reads five words a cycle
 The DC words are not in the banks: they are the eight ``DC`` registers.
 
 Three requesters share each bank, in this fixed order of priority: loader, engine, APB.
-A request that loses waits. A read in the same cycle as a write to the same word by a
-higher requester returns the old word.
+A request that loses waits, so a read that meets a write to the same word returns the
+new word.
 
 Tap loader
 ----------

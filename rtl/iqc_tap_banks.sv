@@ -29,7 +29,7 @@ module iqc_tap_banks #(
 
   localparam int BANKS = 5;
   localparam int EXTRA = (TAPS > BANKS) ? TAPS - BANKS : 0;   // words of a second loader beat
-  localparam int LATENCY = (EXTRA > 0) ? 3 : 2;
+  localparam int LATENCY = (EXTRA > 0) ? 4 : 3;
 
   // Offset of a bank from the bank that holds the first word of a loader read.
   function automatic logic [2:0] bank_offset(input logic [2:0] bank, input logic [2:0] first);
@@ -37,6 +37,19 @@ module iqc_tap_banks #(
       return bank - first;
     end
     return bank + 3'(BANKS) - first;
+  endfunction
+
+  // Row (word div 5) and bank (word mod 5) of a word. A general divider is too slow ahead
+  // of the macro address, so the word is split into hex digits: 256 and 16 both leave 1
+  // modulo 5, so the digit sum (0 to 37) carries the remainder.
+  function automatic logic [10:0] word_place(input logic [10:0] word);
+    logic [5:0] digits;
+    logic [7:0] row;
+    logic [2:0] bank;
+    digits = 6'(word[10:8]) + 6'(word[7:4]) + 6'(word[3:0]);
+    bank = 3'(digits % 6'd5);
+    row = 8'(word[10:8]) * 8'd51 + 8'(word[7:4]) * 8'd3 + 8'(digits / 6'd5);
+    return {row, bank};
   endfunction
 
   // WORD MAP
@@ -47,16 +60,16 @@ module iqc_tap_banks #(
   logic [7:0] ap_row;
   logic [2:0] ap_bank;
 
-  assign ld_row = 8'(ld_word / 11'd5);
-  assign ld_bank = 3'(ld_word % 11'd5);
-  assign en_row = 8'(en_word / 11'd5);
-  assign en_bank = 3'(en_word % 11'd5);
-  assign ap_row = 8'(ap_word / 11'd5);
-  assign ap_bank = 3'(ap_word % 11'd5);
+  assign {ld_row, ld_bank} = word_place(ld_word);
+  assign {en_row, en_bank} = word_place(en_word);
+  assign {ap_row, ap_bank} = word_place(ap_word);
 
   // LOADER READ PIPELINE
+  // The place of a loader read is registered first and the banks are read a cycle later,
+  // so that the word map does not sit ahead of the macro address on the loader's path.
   logic [LATENCY:1] ld_stage_q;
-  logic [2:0]       ld_first_q;   // bank of the first word, held until the next read
+  logic [7:0]       ld_row_q;
+  logic [2:0]       ld_first_q;   // bank of the first word
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,6 +82,7 @@ module iqc_tap_banks #(
   // The loader leaves more than LATENCY cycles between reads, so one copy is enough.
   always_ff @(posedge clk) begin
     if (ld_req) begin
+      ld_row_q <= ld_row;
       ld_first_q <= ld_bank;
     end
   end
@@ -81,35 +95,27 @@ module iqc_tap_banks #(
   logic [BANKS-1:0][7:0] ld_addr;
 
   if (EXTRA > 0) begin : g_second_beat
-    logic [7:0] row_q;
-
-    always_ff @(posedge clk) begin
-      if (ld_req) begin
-        row_q <= ld_row;
-      end
-    end
-
     // Words TAPS-EXTRA and up share banks with the first words and are read one cycle later.
     // Every bank stays with the loader in that cycle so that no first-beat word is replaced.
     always_comb begin
       for (int b = 0; b < BANKS; b++) begin
-        if (ld_stage_q[1]) begin
+        if (ld_stage_q[2]) begin
           ld_take[b] = bank_offset(3'(b), ld_first_q) < 3'(EXTRA);
           ld_block[b] = 1'b1;
-          ld_addr[b] = row_q + 8'd1 + 8'(3'(b) < ld_first_q);
+          ld_addr[b] = ld_row_q + 8'd1 + 8'(3'(b) < ld_first_q);
         end else begin
-          ld_take[b] = ld_req;
-          ld_block[b] = ld_req;
-          ld_addr[b] = ld_row + 8'(3'(b) < ld_bank);
+          ld_take[b] = ld_stage_q[1];
+          ld_block[b] = ld_stage_q[1];
+          ld_addr[b] = ld_row_q + 8'(3'(b) < ld_first_q);
         end
       end
     end
   end else begin : g_single_beat
     always_comb begin
       for (int b = 0; b < BANKS; b++) begin
-        ld_take[b] = ld_req & (bank_offset(3'(b), ld_bank) < 3'(TAPS));
+        ld_take[b] = ld_stage_q[1] & (bank_offset(3'(b), ld_first_q) < 3'(TAPS));
         ld_block[b] = ld_take[b];
-        ld_addr[b] = ld_row + 8'(3'(b) < ld_bank);
+        ld_addr[b] = ld_row_q + 8'(3'(b) < ld_first_q);
       end
     end
   end
@@ -183,7 +189,12 @@ module iqc_tap_banks #(
 
   always_comb begin
     for (int i = 0; i < TAPS; i++) begin
-      ld_rotated[i] = bank_rdata_q[(int'(ld_first_q) + i) % BANKS];
+      ld_rotated[i] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_offset(3'(b), ld_first_q) == 3'(i % BANKS)) begin
+          ld_rotated[i] = bank_rdata_q[b];
+        end
+      end
     end
   end
 
@@ -191,7 +202,7 @@ module iqc_tap_banks #(
     logic [EXTRA-1:0][63:0] early_q;   // first-beat words whose bank is read again
 
     always_ff @(posedge clk) begin
-      if (ld_stage_q[2]) begin
+      if (ld_stage_q[3]) begin
         early_q <= ld_rotated[EXTRA-1:0];
       end
     end

@@ -24,6 +24,8 @@ module iqc_tap_loader #(
   output logic               load_err
 );
 
+  localparam int READ_LATENCY = (TAPS > 5) ? 4 : 3;   // cycles from ld_req to ld_rvalid
+
   // Round a Q3.14 sum to Q2.8, half up, and saturate.
   function automatic logic [9:0] round_sat(input logic [16:0] sum);
     logic [11:0] rounded;
@@ -47,23 +49,18 @@ module iqc_tap_loader #(
     return {round_sat(h_re + g_re), round_sat(g_im - h_im), round_sat(h_im + g_im), round_sat(h_re - g_re)};
   endfunction
 
-  localparam int SETS = 1280 / (8 * TAPS);
-  localparam int READ_LATENCY = (TAPS > 5) ? 3 : 2;   // the banks read a sixth word a cycle later
-
   // CONTROL
   logic       busy_q;
   logic       pending_q;
   logic       send_q;     // raw words are going out on the tap bus
   logic [2:0] lane_q;
   logic [2:0] index_q;    // word being sent, TAPS for the DC word
-  logic       refused;
   logic       start;
   logic       read_next;
   logic       last_word;
   logic       swap;
 
-  assign refused = busy_q | pending_q | (6'(load_set) >= 6'(SETS));
-  assign start = load_start & !refused;
+  assign start = load_start & !busy_q & !pending_q;
   assign read_next = send_q & (index_q == 3'(TAPS + 1 - READ_LATENCY)) & (lane_q != 3'd7);
   assign last_word = send_q & (index_q == 3'(TAPS));
   assign swap = pending_q & frame_in;
@@ -174,23 +171,20 @@ module iqc_tap_loader #(
   // frame_in is the strobe at the input register, so the swap reaches the lanes
   // while the window register still holds the vector before the strobe.
   logic tap_swap_q;
-  logic load_done_q;
   logic load_err_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tap_swap_q <= 1'b0;
-      load_done_q <= 1'b0;
       load_err_q <= 1'b0;
     end else begin
       tap_swap_q <= swap;
-      load_done_q <= swap;
-      load_err_q <= load_start & refused;
+      load_err_q <= load_start & (busy_q | pending_q);
     end
   end
 
   assign tap_swap = tap_swap_q;
-  assign load_done = load_done_q;
+  assign load_done = tap_swap_q;
   assign load_err = load_err_q;
   assign load_busy = busy_q;
   assign swap_pending = pending_q;
