@@ -106,15 +106,15 @@ module iqc_top #(
   );
 
   // LANES
+  // The lanes take no parameter, since the hardened lane is one abstract with its own
+  // TAPS. A different TAPS here shows as a width mismatch on win_data.
   logic [191:0] lane_out;
   logic [39:0]  tap_data;
   logic [2:0]   tap_index;
   logic [7:0]   tap_we;
   logic         tap_swap;
 
-  iqc_lane #(
-    .TAPS (TAPS)
-  ) u_lane_0 (
+  iqc_lane u_lane_0 (
     .clk_dsp   (dsp_clk),
     .rst_dsp_n (dsp_rst_n),
     .win_data  (lane_win[0*24*TAPS +: 24*TAPS]),
@@ -128,9 +128,7 @@ module iqc_top #(
     .scan_out  (scan_out[0*2 +: 2])
   );
 
-  iqc_lane #(
-    .TAPS (TAPS)
-  ) u_lane_1 (
+  iqc_lane u_lane_1 (
     .clk_dsp   (dsp_clk),
     .rst_dsp_n (dsp_rst_n),
     .win_data  (lane_win[1*24*TAPS +: 24*TAPS]),
@@ -144,9 +142,7 @@ module iqc_top #(
     .scan_out  (scan_out[1*2 +: 2])
   );
 
-  iqc_lane #(
-    .TAPS (TAPS)
-  ) u_lane_2 (
+  iqc_lane u_lane_2 (
     .clk_dsp   (dsp_clk),
     .rst_dsp_n (dsp_rst_n),
     .win_data  (lane_win[2*24*TAPS +: 24*TAPS]),
@@ -160,9 +156,7 @@ module iqc_top #(
     .scan_out  (scan_out[2*2 +: 2])
   );
 
-  iqc_lane #(
-    .TAPS (TAPS)
-  ) u_lane_3 (
+  iqc_lane u_lane_3 (
     .clk_dsp   (dsp_clk),
     .rst_dsp_n (dsp_rst_n),
     .win_data  (lane_win[3*24*TAPS +: 24*TAPS]),
@@ -176,9 +170,7 @@ module iqc_top #(
     .scan_out  (scan_out[3*2 +: 2])
   );
 
-  iqc_lane #(
-    .TAPS (TAPS)
-  ) u_lane_4 (
+  iqc_lane u_lane_4 (
     .clk_dsp   (dsp_clk),
     .rst_dsp_n (dsp_rst_n),
     .win_data  (lane_win[4*24*TAPS +: 24*TAPS]),
@@ -192,9 +184,7 @@ module iqc_top #(
     .scan_out  (scan_out[4*2 +: 2])
   );
 
-  iqc_lane #(
-    .TAPS (TAPS)
-  ) u_lane_5 (
+  iqc_lane u_lane_5 (
     .clk_dsp   (dsp_clk),
     .rst_dsp_n (dsp_rst_n),
     .win_data  (lane_win[5*24*TAPS +: 24*TAPS]),
@@ -208,9 +198,7 @@ module iqc_top #(
     .scan_out  (scan_out[5*2 +: 2])
   );
 
-  iqc_lane #(
-    .TAPS (TAPS)
-  ) u_lane_6 (
+  iqc_lane u_lane_6 (
     .clk_dsp   (dsp_clk),
     .rst_dsp_n (dsp_rst_n),
     .win_data  (lane_win[6*24*TAPS +: 24*TAPS]),
@@ -224,9 +212,7 @@ module iqc_top #(
     .scan_out  (scan_out[6*2 +: 2])
   );
 
-  iqc_lane #(
-    .TAPS (TAPS)
-  ) u_lane_7 (
+  iqc_lane u_lane_7 (
     .clk_dsp   (dsp_clk),
     .rst_dsp_n (dsp_rst_n),
     .win_data  (lane_win[7*24*TAPS +: 24*TAPS]),
