@@ -4,8 +4,10 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: all ci signoff lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-views lane-equivalence \
-        lane-early top-early check-floorplan check-floorplan-top check-floorplan-fault clean-lane FORCE
+.PHONY: all ci signoff lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-global-route \
+        lane-route lane-final lane-gds lane-views lane-views-place lane-picture lane-scan-flush lane-scan-flush-fault \
+        lane-equivalence lane-early top-early check-floorplan check-floorplan-top check-floorplan-fault check-abstract \
+        clean-lane FORCE
 
 all: lane
 
@@ -13,7 +15,8 @@ all: lane
 LANE := build/iqc_lane
 LANE_RTL := $(sort $(wildcard rtl/iqc_lane*.sv)) rtl/iqc_clock_gate.sv
 LANE_SDC := constraints/iqc_lane.sdc constraints/iqc_lane_shift.sdc
-COMMON := flow/common/liberty.tcl flow/common/lef.tcl flow/common/timing.tcl flow/common/dont_use.tcl
+COMMON := tools/hooks.tcl flow/common/liberty.tcl flow/common/lef.tcl flow/common/timing.tcl flow/common/dont_use.tcl
+ROUTED := flow/common/fast.tcl flow/common/corners.tcl flow/common/hold_cells.tcl flow/common/stage_reports.tcl
 
 export FUNC_SDC SHIFT_SDC DESIGN RESULTS MACROS
 $(LANE)/%: DESIGN := iqc_lane
@@ -69,19 +72,70 @@ $(LANE)/5_place.sha: $(LANE)/5_1_global.odb FORCE
 $(LANE)/5_place.odb: $(LANE)/5_place.sha
 	$(call stage,$(ROUTER_RUN) flow/lane/5_place.tcl,placement,$(LANE)/5_place.log)
 
-$(LANE)/6_views.sha: $(LANE)/5_place.odb FORCE
-	@scripts/stamp.sh $@ $(LANE)/5_place.sha flow/lane/6_views.tcl flow/common/liberty.tcl $(LANE_SDC)
+$(LANE)/6_cts.sha: $(LANE)/5_place.odb FORCE
+	@scripts/stamp.sh $@ $(LANE)/5_place.sha flow/lane/6_cts.tcl flow/common/port_buffers.tcl $(ROUTED) $(COMMON) $(LANE_SDC)
 
-$(LANE)/iqc_lane_ss.lib $(LANE)/iqc_lane_shift_ss.lib $(LANE)/iqc_lane.lef &: $(LANE)/6_views.sha
-	$(call stage,$(ROUTER_RUN) flow/lane/6_views.tcl,lane views,$(LANE)/6_views.log)
+$(LANE)/6_cts.odb: $(LANE)/6_cts.sha
+	$(call stage,$(ROUTER_RUN) flow/lane/6_cts.tcl,clock tree,$(LANE)/6_cts.log)
+
+$(LANE)/7_1_global_route.sha: $(LANE)/6_cts.odb FORCE
+	@scripts/stamp.sh $@ $(LANE)/6_cts.sha flow/lane/7_1_global_route.tcl $(ROUTED) $(COMMON) $(LANE_SDC)
+
+$(LANE)/7_1_global_route.odb: $(LANE)/7_1_global_route.sha
+	$(call stage,$(ROUTER_RUN) flow/lane/7_1_global_route.tcl,global route,$(LANE)/7_1_global_route.log)
+
+$(LANE)/7_route.sha: $(LANE)/7_1_global_route.odb FORCE
+	@scripts/stamp.sh $@ $(LANE)/7_1_global_route.sha flow/lane/7_route.tcl $(ROUTED) $(COMMON) $(LANE_SDC)
+
+$(LANE)/7_route.odb: $(LANE)/7_route.sha
+	$(call stage,$(ROUTER_RUN) flow/lane/7_route.tcl,detailed route,$(LANE)/7_route.log)
+
+$(LANE)/8_final.sha: $(LANE)/7_route.odb FORCE
+	@scripts/stamp.sh $@ $(LANE)/7_route.sha flow/lane/8_final.tcl flow/common/checks.tcl $(COMMON) $(LANE_SDC)
+
+$(LANE)/8_final.odb $(LANE)/final.def $(LANE)/final.v &: $(LANE)/8_final.sha
+	$(call stage,$(ROUTER_RUN) flow/lane/8_final.tcl,fill and final database,$(LANE)/8_final.log)
+
+$(LANE)/final.gds: $(LANE)/final.def flow/common/merge_gds.sh
+	$(call stage,flow/common/merge_gds.sh iqc_lane $(LANE)/final.def $@,GDS merge,$(LANE)/merge_gds.log)
+
+# LANE VIEWS
+# The timing views of the three corners, each corner in a session of its own, and the
+# abstract, from the routed lane. CI stops at placement and sets LANE_VIEWS_FROM=place,
+# which gives placement-stage views with estimated wires and ideal clocks.
+LANE_VIEWS_FROM ?= route
+LANE_VIEW_STAGE := $(if $(filter place,$(LANE_VIEWS_FROM)),5_place,8_final)
+LANE_VIEW_FILES := $(LANE)/iqc_lane.lef $(foreach corner,ss ff tt,$(LANE)/iqc_lane_$(corner).lib $(LANE)/iqc_lane_shift_$(corner).lib)
+
+$(LANE)/views.sha: $(LANE)/$(LANE_VIEW_STAGE).odb FORCE
+	@scripts/stamp.sh $@ $(LANE)/$(LANE_VIEW_STAGE).sha flow/lane/views.tcl flow/lane/abstract.tcl flow/common/corners.tcl $(LANE_SDC)
+
+$(LANE_VIEW_FILES) &: $(LANE)/views.sha
+	$(call stage,VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=SS $(ROUTER_RUN) flow/lane/views.tcl,lane views SS,$(LANE)/views_ss.log)
+	$(call stage,VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=FF $(ROUTER_RUN) flow/lane/views.tcl,lane views FF,$(LANE)/views_ff.log)
+	$(call stage,VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=TT $(ROUTER_RUN) flow/lane/views.tcl,lane views TT,$(LANE)/views_tt.log)
+	$(call stage,VIEW_STAGE=$(LANE_VIEW_STAGE) $(ROUTER_RUN) flow/lane/abstract.tcl,lane abstract,$(LANE)/abstract.log)
+
+# LANE PICTURE
+$(LANE)/route.png: $(LANE)/final.def flow/lane/picture.tcl
+	PICTURE_DEF=$(LANE)/final.def PICTURE=$(abspath $@) $(PICTURE_RUN) flow/lane/picture.tcl > $(LANE)/picture.log 2>&1
 
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-scan: $(LANE)/4_scan.odb
 lane-place: $(LANE)/5_place.odb
-lane-views: $(LANE)/iqc_lane_ss.lib $(LANE)/iqc_lane_shift_ss.lib $(LANE)/iqc_lane.lef
-lane: lane-place
+lane-cts: $(LANE)/6_cts.odb
+lane-global-route: $(LANE)/7_1_global_route.odb
+lane-route: $(LANE)/7_route.odb
+lane-final: $(LANE)/8_final.odb
+lane-gds: $(LANE)/final.gds
+lane-views: $(LANE_VIEW_FILES)
+lane-picture: $(LANE)/route.png
+lane: lane-gds lane-views
+
+lane-views-place:
+	$(MAKE) lane-views LANE_VIEWS_FROM=place
 
 # LANE EQUIVALENCE
 # The placed netlist, with its chains, against the RTL in functional mode.
@@ -94,6 +148,23 @@ $(LANE)/equivalence.pass: $(LANE)/equivalence.sha
 
 lane-equivalence: $(LANE)/equivalence.pass
 
+# SCAN FLUSH
+# A random pattern through both chains of the routed netlist, in the four-state simulator
+# with the kit's cell models.
+lane-scan-flush: $(LANE)/final.v
+	tests/scan/prepare.sh $(LANE)/final.v $(LANE)/scan_flush
+	$(call SIM_RUN,scan_flush_tb,$(LANE)/scan_flush/files.f) +flops=$$(cat $(LANE)/scan_flush/flops) \
+	  > $(LANE)/scan_flush.log 2>&1 || { tail -20 $(LANE)/scan_flush.log; exit 1; }
+	grep '^scan flush' $(LANE)/scan_flush.log
+
+# The flush must fail on a copy with one chain link tied low.
+lane-scan-flush-fault: $(LANE)/final.v
+	python3 tests/cases/scan_fault/break_chain.py $(LANE)/final.v $(LANE)/scan_broken.v
+	tests/scan/prepare.sh $(LANE)/scan_broken.v $(LANE)/scan_broken
+	if $(call SIM_RUN,scan_flush_tb,$(LANE)/scan_broken/files.f) +flops=$$(cat $(LANE)/scan_broken/flops) \
+	  > $(LANE)/scan_broken.log 2>&1; then echo "lane-scan-flush-fault: the flush passed a broken chain"; exit 1; fi
+	grep 'scan flush' $(LANE)/scan_broken.log
+
 # EARLY SIGN-OFF
 # Constraints and taps of each level, before routing.
 lane-early: $(LANE)/5_place.odb
@@ -101,6 +172,11 @@ lane-early: $(LANE)/5_place.odb
 
 top-early: build/iqc_top/1_synth.v
 	signoff run signoff/iqc_top.toml --early build/iqc_top/1_synth.v
+
+# ABSTRACT CHECK
+# The lane's M6 wires keep off the top's tracks, and its abstract leaves them open.
+check-abstract: $(LANE_VIEW_FILES)
+	RESULTS=$(LANE) CHECK_DB=$(LANE)/$(LANE_VIEW_STAGE).odb $(ROUTER_RUN) scripts/check_abstract.tcl | tee $(LANE)/check_abstract.log
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(LANE)/5_place.odb
@@ -117,6 +193,8 @@ check-floorplan-fault: $(LANE)/5_place.odb
 	grep '^FAIL m6_tracks' $(LANE)/fault_check.log
 
 # CONTINUOUS INTEGRATION
+# CI stops at placement, so the top is built on the lane's placement-stage views.
+ci: export LANE_VIEWS_FROM := place
 ci:
 	signoff run signoff/iqc_top.toml --only lock,design,bench
 	$(MAKE) lane-place
@@ -128,7 +206,7 @@ ci:
 
 # SIGN-OFF
 # Every level from its own checkout, outside CI.
-signoff: lane-place
+signoff: lane-gds
 	signoff run signoff/iqc_lane.toml
 	signoff run signoff/iqc_top.toml
 
@@ -138,3 +216,4 @@ clean-lane:
 FORCE:
 
 -include flow/top/top.mk
+-include scripts/measure.mk

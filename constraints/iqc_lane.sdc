@@ -5,7 +5,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_dsp]
 
 # TEST CONTROL
 # Shift is off in functional mode: the scan inputs of the flops, the clock gates' test
-# pins and the gates on scan_out are held by this constant.
+# pins and the scan_out enable register's input are held by this constant.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -39,6 +39,8 @@ set functional_inputs [get_ports {win_data* tap_data* tap_index* tap_we tap_swap
 set_input_delay {*}$outside -max $top_share $functional_inputs
 set_input_delay {*}$outside -min 30 $functional_inputs
 
-# SAMPLE OUTPUT
-set_output_delay {*}$outside -max $top_share [get_ports out_data*]
-set_output_delay {*}$outside -min 0 [get_ports out_data*]
+# SAMPLE AND SCAN OUTPUTS
+# The timer does not carry the constant on scan_en through the enable register, so
+# scan_out is timed from that register as an output of its own.
+set_output_delay {*}$outside -max $top_share [get_ports {out_data* scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {out_data* scan_out*}]

@@ -36,7 +36,7 @@ port                width   dir     clock     function
 ``test_mode``       1       in      static    0 in function, 1 in scan shift
 ``scan_en``         1       in      scan_clk  shift enable
 ``scan_in``         24      in      scan_clk  chain inputs; 2k and 2k+1 feed lane k
-``scan_out``        24      out     scan_clk  chain outputs, zero while scan_en is low
+``scan_out``        24      out     scan_clk  chain outputs, zero from the first edge after scan_en falls
 =================== ======= ======= ========= =========================================
 
 Lane ports

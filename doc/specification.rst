@@ -274,4 +274,6 @@ Full scan with ASAP7 scan flops. In scan shift mode ``test_mode`` is 1, every do
 on ``scan_clk`` through a clock mux, ``scan_en`` selects the scan path, and clock gates
 pass the clock while ``scan_en`` is high. Each lane has two chains, wired to top ports
 ``scan_in[2k+c]`` and ``scan_out[2k+c]``; the top's own chains use the remaining ports.
-``scan_out`` is zero while ``scan_en`` is low.
+Each ``scan_out`` is gated by a register that samples ``scan_en``, so it is zero from
+the first clock edge after ``scan_en`` falls, and a chain's first bit appears one edge
+after ``scan_en`` rises.

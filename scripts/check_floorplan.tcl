@@ -73,6 +73,47 @@ proc source_port {net} {
   }
 }
 
+# The ports that a net reaches, looked up through buffers and inverters.
+proc sink_ports {net} {
+  set found [lmap bterm [$net getBTerms] { $bterm getName }]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [master_name [$iterm getInst]]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend found {*}[sink_ports [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The plain flop at the root of a net, looked up through buffers and inverters.
+proc source_register {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^DFF} [master_name $driver]]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} [master_name $driver]]} {
+      return ""
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
 proc edge_of {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set die $::die
@@ -259,7 +300,8 @@ if {$design eq "iqc_top"} {
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port over the scan inputs of the flops and any
-# lockup latch, and must end in an AND with scan_en that drives its scan_out port.
+# lockup latch, and must end in a NOR that drives its scan_out port, with a register
+# outside the chains that takes scan_en on its other input.
 set first_stage {_sync\.sync_q\[0\]}
 set chained {}
 set chains 0
@@ -315,18 +357,21 @@ foreach bterm [$block getBTerms] {
 
   set gate ""
   foreach iterm [loads_of $net] {
-    if {[string match AND2* [master_name [$iterm getInst]]]} {
-      set gate [$iterm getInst]
+    if {[string match NOR2* [master_name [$iterm getInst]]]} {
+      set gate $iterm
     }
   }
   set gated 0
   if {$gate ne ""} {
-    set inputs [lmap pin {A B} { source_port [[$gate findITerm $pin] getNet] }]
-    set output [[$gate findITerm Y] getNet]
-    set gated [expr {"scan_en" in $inputs && [llength [$output getBTerms]] && [string match scan_out* [[lindex [$output getBTerms] 0] getName]]}]
+    set inst [$gate getInst]
+    set other [expr {[[$gate getMTerm] getName] eq "A" ? "B" : "A"}]
+    set register [source_register [[$inst findITerm $other] getNet]]
+    set ports [sink_ports [[$inst findITerm Y] getNet]]
+    set gated [expr {$register ne "" && [source_port [[$register findITerm D] getNet]] eq "scan_en" \
+      && [llength $ports] == 1 && [string match scan_out* [lindex $ports 0]]}]
   }
   if {!$gated} {
-    lappend problems "[$bterm getName] does not leave through an AND with scan_en"
+    lappend problems "[$bterm getName] does not leave through a NOR with a register of scan_en"
   }
   if {[regexp $first_stage [$last getName]]} {
     lappend problems "[$bterm getName] ends on the synchronizer stage [$last getName]"

@@ -36,6 +36,22 @@ proc scan_clock_root {net} {
   }
 }
 
+# The net at that root, the clock of a chain's enable register.
+proc scan_clock_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+}
+
 # ORDER BY PLACE
 # Flops are taken domain by domain, snaking east and west through bands of rows from the
 # south edge, so each chain covers one stretch of the die and the lockup latches are few.
@@ -62,7 +78,7 @@ set followers {}
 if {$scan_sync_first ne ""} {
   foreach inst $order {
     if {[regexp $scan_sync_first [$inst getName]]} {
-      set next [$block findInst [regsub {*}$scan_sync_next [$inst getName]]]
+      set next [$block findInst [regsub [lindex $scan_sync_next 0] [$inst getName] [lindex $scan_sync_next 1]]]
       if {$next eq "NULL"} {
         error "scan: no stage follows [$inst getName]"
       }
@@ -83,21 +99,49 @@ foreach inst $order {
 }
 
 # CHAIN LENGTHS
+# Every chain stays in one domain. Each domain gets one chain, and each further chain goes
+# to the domain whose chains are then the longest. Domains take the ports in order of size.
+set domains {}
+foreach inst $linked {
+  dict lappend domains [scan_clock_root [[$inst findITerm CLK] getNet]] $inst
+}
 set count [llength $scan_chains]
-set total [llength $linked]
-set chains {}
-set start 0
-for {set index 0} {$index < $count} {incr index} {
-  set end [expr {($index + 1) * $total / $count}]
-  if {$end < $total && [dict exists $followers [lindex $linked [expr {$end - 1}]]]} {
-    incr end
+if {$count < [dict size $domains]} {
+  error "scan: [dict size $domains] clock domains and only $count chains"
+}
+set shares [dict map {domain members} $domains { expr 1 }]
+for {set index [dict size $domains]} {$index < $count} {incr index} {
+  set longest ""
+  dict for {domain members} $domains {
+    set length [expr {double([llength $members]) / [dict get $shares $domain]}]
+    if {$longest eq "" || $length > $most} {
+      set longest $domain
+      set most $length
+    }
   }
-  lappend chains [lrange $linked $start [expr {$end - 1}]]
-  set start $end
+  dict incr shares $longest
+}
+set chains {}
+set by_size [lsort -integer -decreasing -stride 2 -index 1 [dict map {domain members} $domains { llength $members }]]
+foreach domain [dict keys $by_size] {
+  set members [dict get $domains $domain]
+  set share [dict get $shares $domain]
+  set total [llength $members]
+  set start 0
+  for {set index 0} {$index < $share} {incr index} {
+    set end [expr {($index + 1) * $total / $share}]
+    if {$end < $total && [dict exists $followers [lindex $members [expr {$end - 1}]]]} {
+      incr end
+    }
+    lappend chains [lrange $members $start [expr {$end - 1}]]
+    set start $end
+  }
 }
 
 # STITCH
-set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster NOR2x1_ASAP7_75t_R]
+set register_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+set enable_registers {}
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set latches 0
 set index 0
@@ -127,7 +171,24 @@ foreach ports $scan_chains members $chains {
     set previous $flop
   }
 
-  # The chain leaves through an AND with the scan enable, so scan_out is 0 outside shift.
+  # ENABLE REGISTER
+  # The gate takes scan_en from a register, one for each clock that ends a chain and
+  # outside every chain, so that no path runs from the scan_en port to scan_out in one
+  # shift cycle. scan_out then follows scan_en one clock edge later.
+  set clock_net [scan_clock_net [[$previous findITerm CLK] getNet]]
+  if {![dict exists $enable_registers $clock_net]} {
+    set register [odb::dbInst_create $block $register_master scan_enable_register_[dict size $enable_registers]]
+    [$register findITerm D] connect $enable_net
+    [$register findITerm CLK] connect $clock_net
+    set held [odb::dbNet_create $block scan_enable_held_[dict size $enable_registers]]
+    [$register findITerm QN] connect $held
+    $register setLocation {*}[$previous getLocation]
+    $register setPlacementStatus PLACED
+    dict set enable_registers $clock_net $held
+  }
+
+  # The chain leaves through a NOR with the register's inverted output, so scan_out is 0
+  # outside shift and carries the complement of the last flop's QN.
   set out_net [[$block findBTerm $out_port] getNet]
   set dead {}
   foreach iterm [$out_net getITerms] {
@@ -136,9 +197,9 @@ foreach ports $scan_chains members $chains {
       $iterm disconnect
     }
   }
-  set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
   [$gate findITerm A] connect $net
-  [$gate findITerm B] connect $enable_net
+  [$gate findITerm B] connect [dict get $enable_registers $clock_net]
   [$gate findITerm Y] connect $out_net
   $gate setLocation {*}[$previous getLocation]
   $gate setPlacementStatus PLACED
@@ -183,4 +244,4 @@ foreach ports $scan_chains members $chains {
   puts [format "scan: chain %d from %s to %s, %d flops" $index $in_port $out_port [llength $members]]
   incr index
 }
-puts "scan: $latches lockup latches"
+puts "scan: $latches lockup latches, [dict size $enable_registers] enable registers"

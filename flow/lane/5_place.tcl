@@ -1,4 +1,5 @@
 source flow/common/liberty.tcl
+source tools/hooks.tcl
 read_db $::env(RESULTS)/5_1_global.odb
 source flow/common/timing.tcl
 set_routing_layers -signal M2-M6
@@ -9,7 +10,7 @@ global_placement -timing_driven -routability_driven -incremental -density 0.72
 # DESIGN RULES
 # The scan enable is held by case analysis in func, so its tree is built explicitly.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_nets
 
 # LEGAL PLACEMENT
 detailed_placement

@@ -1,0 +1,27 @@
+source flow/common/liberty.tcl
+source flow/common/fast.tcl
+read_db $::env(RESULTS)/7_1_global_route.odb
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+define_scene func_ff -mode func -liberty $fast_libs
+define_scene shift_ff -mode shift -liberty $fast_libs
+set_mode func
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# DETAILED ROUTE
+# The M6 blockages over the top's tracks stand in the database, so the lane's wires keep
+# off them.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $::env(RESULTS)/7_route_drc.rpt -verbose 1
+
+# ANTENNAS
+check_antennas -report_file $::env(RESULTS)/7_route_antennas.rpt
+
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS)/7_route.odb
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS)/7_route.spef
+read_spef $::env(RESULTS)/7_route.spef
+set stage 7_route
+source flow/common/stage_reports.tcl
