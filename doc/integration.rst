@@ -47,8 +47,8 @@ Clocks and resets
   of a scan shift.
 - Each reset may be asserted at any time and for any length. It is released through a
   synchronizer in its own domain.
-- After releasing ``rst_dsp_n``, firmware must wait five pclk cycles before an APB access
-  that must succeed; earlier accesses end with ``pslverr``.
+- After releasing ``rst_dsp_n``, firmware must start an APB access that must succeed on
+  or after the second pclk edge; an access started earlier ends with ``pslverr``.
 - After releasing ``presetn``, the first access waits for the flush handshake with clk_dsp,
   a few pclk cycles, with ``pready`` low.
 

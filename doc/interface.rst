@@ -127,6 +127,7 @@ APB access during ``rst_dsp_n``   ends with ``pslverr`` while the APB side sees 
                                   the specification's Resets section); a write is done fully or
                                   not at all
 first APB access after a reset    after ``presetn``: accepted, and it waits for the flush
-                                  handshake; after ``rst_dsp_n``: ends with ``pslverr`` within
-                                  four pclk edges of the release, accepted after that
+                                  handshake; after ``rst_dsp_n``: refused with ``pslverr`` if
+                                  ``psel`` rises before the second pclk edge after the
+                                  release, accepted after that
 ================================= ==========================================================

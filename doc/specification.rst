@@ -246,16 +246,19 @@ pclk flops, tells the APB side of the reset. The APB side therefore sees the res
 the second rising pclk edge after ``rst_dsp_n`` falls to the fourth rising pclk edge after
 it rises, and in that time:
 
-- an access in progress ends with ``pslverr`` in the next cycle (and no access lasts
-  fewer than four cycles), and an access that starts ends with ``pslverr`` in its fourth
-  cycle;
+- an access is refused when the reset is seen at the rising edge that ends the
+  access's third cycle, or at any later edge before the access completes, and it then
+  ends with ``pslverr`` in the next cycle, so no access lasts fewer than four cycles;
 - such an access does nothing more; a write that clk_dsp had performed before its reset
   stays performed, so a write ended this way is done completely or not at all;
 - an access that completes before the second edge completes normally.
 
 When the reset is no longer seen, the pclk side runs the flush handshake below, and an
-access that starts then waits for it. Firmware that needs the first access after a clk_dsp
-reset to succeed must wait five pclk cycles after releasing ``rst_dsp_n``.
+access that has not been refused waits for it and is then performed. An access whose
+``psel`` rises in the cycle opened by the second or a later pclk edge after the release
+is therefore performed. Firmware that needs the first access after a clk_dsp
+reset to succeed must start it on or after the second pclk edge after releasing
+``rst_dsp_n``.
 
 ``rst_obs_n`` alone. The clk_obs side stops writing and ignores ``lb_data``; a running
 loopback capture is marked invalid through its own flag into clk_dsp. The row pointer

@@ -1,0 +1,33 @@
+Lane to GDS and its first whole sign-off
+========================================
+
+The lane went through the clock tree, routing and the final database in about a minute
+of stage time. A partial sign-off (slack, electrical, clocks) first failed
+``port_buffers`` on ``scan_out[0..1]``, ``tap_swap`` and ``tap_we``: ports that meet logic
+need a buffer. The clock-tree stage now puts a BUFx2 on each.
+
+=============================== ========== ============ ===========
+stage                           setup SS   hold FF      other
+=============================== ========== ============ ===========
+placement, ideal clocks         +43.3 ps
+clock tree                      +11.7 ps   +8.1 ps      626 hold cells, 3.02%
+global route                    +8.2 ps    +8.1 ps      overflow 0
+detailed route, extracted       +12.3 ps   +7.4 ps      router DRC 0
+sign-off                        +10.2 ps   +7.5 ps      DRC 0, LVS clean
+=============================== ========== ============ ===========
+
+From the sign-off report (``build/signoff/iqc_lane/report.json``)::
+
+    setup/func/SS  0.010116 ns (at least 0), win_data[110] to win_q[110]$_DFF_P_/D
+    hold/shift/FF  0.007728 ns (at least 0), win_data[34] to win_q[34]$_DFF_P_/D
+    port_skew/func/SS/clk_dsp  0.0068295 ns (at most 0.047059)
+    clock_latency_ns 0.1457   clock_skew_ns 0.0160   clock_slew_ps 27.2
+    ir_drop_pct 0.194   power_mw 2.90
+    mutants: control 40 % (at least 70), 8 of 20 caught (9 others proved equivalent)
+    record: runs/signoff.csv has no row for iqc_lane
+
+25 checks passed. Two failed: ``mutants`` (the control draw, where the survivors sit in
+the reset of the active tap set and in Booth digit selects that the bench's coefficients
+never reach in lane 0), and ``record`` (no recorded row yet). The thin setup margin is on
+the lane inputs, which carry about three hold buffers each for the shift mode, whose
+minimum input delay is zero.
