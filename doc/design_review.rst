@@ -4,67 +4,114 @@ Design review
 The plan was reviewed twice by people who had no part in it, working from the
 requirements and the plan alone, by reading and arithmetic. Each finding below has a
 failing case, and each fix is in the plan and the specification. The last column names
-the testbench run or the flow run that covers it; a run that does not exist yet is marked
-"open".
+the testbench run, the flow run or the check that covers it.
 
 First review
 ------------
 
-==== ======== ===================================================== ========================================== ===========================
-id   severity failing case                                          fix                                        covered by
-==== ======== ===================================================== ========================================== ===========================
-R1   high     The loopback start lands one clk_obs cycle later on   The loopback capture writes every           bench ``test=loopback``
-              some captures, so a lane's window misses its true     consecutive cycle after its start, a gap
-              samples and the fit drives the taps to zero. A        marks the capture invalid, and the engine
-              one-cycle ``lb_valid`` gap does the same.             measures the lag (+/-12 samples) first.
-R2   high     With a loopback gain of 0.5 at 40 degrees, indirect   The loopback is scaled by a complex gain    bench ``test=fit``;
-              learning settles near h = 2 at -40 degrees, so the    set by firmware before the fit.             model self-test
-              lanes double the level and clip.
-R3   medium   Taps swap at the product stage and DC two stages      The DC half of the swap is delayed to the   bench ``test=swap``
-              later, so two vectors after a swap mix two sets.      stage that adds it.
-R4   medium   At ``TAPS`` = 6 tap 5 has no bank; at 4 set 32 aliases Word w lies in bank w mod 5, row w div 5;   bench ``test=wordmap``
-              set 0 and bank 4 is idle.                             window width follows ``TAPS``.
-R5   high     Acknowledge and a data bit cross with equal depth, so Held values load a source cycle before the   bench ``test=apb``
-              a read can return a stale bit.                        qualifier, which has one more stage.
-R6   high     A restart or ``rst_obs_n`` pulse clears the Gray      Only a start clears the pointer; the reader bench ``test=loopback``
-              pointer in one step, and the reader can decode a      waits for the cleared pointer; the obs
-              mix as a full capture.                                reset invalidates the capture via a flag.
-R7   high     A correlated full-scale loopback sums past the 28-bit Sum terms are rounded to 21 bits and the    bench ``test=fit``;
-              accumulator; the gradient changes sign.               accumulator saturates.                     model self-test
-R8   medium   A short ``rst_dsp_n`` pulse missed by pclk lets the   A pclk flag, asserted asynchronously, ends  bench ``test=resets``
-              core repeat an access, or return an error after a     an overlapping access with ``pslverr``;
-              completed write.                                      each side waits for the other's line low.
-R9   high     All SRAM clocks 120 ps early put about 600 macro      SRAM clock pins hang on the register tree;  open: first clock tree run
-              inputs short of hold, most of the hold-buffer budget. offsets only for a measured path.
-R10  high     Top skew, lane skew and H-tree mismatch summed past   One closing budget in the plan (Clocks and  open: flat timing script
-              100 ps; lane insertion past 595 ps.                   modes).
-R11  medium   The first floorplan was 2.37:1, not 2.5:1.            The outline is derived from the lane's      CI floorplan check
-                                                                    abstract so that it stays 2.5:1; with the
-                                                                    trial lane (58.9 x 48.5 um) it is
-                                                                    403.0 x 161.2 um.
-==== ======== ===================================================== ========================================== ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The loopback start lands one clk_obs cycle later on some captures, so a lane's window misses its true samples and the fit drives the taps to zero. A one-cycle ``lb_valid`` gap does the same.
+     - The loopback capture writes every consecutive cycle after its start, a gap marks the capture invalid, and the engine measures the lag (+/-12 samples) before each fit.
+     - bench ``test=loopback`` (three clk_obs set-ups), ``test=fit``
+   * - R2
+     - high
+     - With a loopback gain of 0.5 at 40 degrees, indirect learning settles near h = 2 at -40 degrees, so the lanes double the level and clip.
+     - The loopback is scaled by a complex gain set by firmware before the fit.
+     - bench ``test=fit`` cases fit (0.5 at 40 degrees) and fit2 (2 at -20 degrees); model self-test
+   * - R3
+     - medium
+     - Taps swap at the product stage and DC two stages later, so two vectors after a swap mix two sets.
+     - The DC half of the swap is delayed to the stage that adds it.
+     - bench ``test=filter``
+   * - R4
+     - medium
+     - At ``TAPS`` = 6 tap 5 has no bank; at 4 set 32 aliases set 0 and bank 4 is idle.
+     - Word w lies in bank w mod 5 at row w div 5, and the window width follows ``TAPS``.
+     - bench ``test=taps_map`` (set 25 at TAPS 6)
+   * - R5
+     - high
+     - Acknowledge and a data bit cross with equal depth, so a read can return a stale bit.
+     - Held values load a source cycle before the qualifier, which has one more stage.
+     - bench ``test=apb``
+   * - R6
+     - high
+     - A restart or ``rst_obs_n`` pulse clears the Gray pointer in one step, and the reader can decode a mix as a full capture.
+     - Only a start clears the pointer, the reader waits for the cleared pointer, and an obs reset invalidates the capture through its own flag.
+     - bench ``test=loopback``
+   * - R7
+     - high
+     - A correlated full-scale loopback sums past the 28-bit accumulator, and the gradient changes sign.
+     - Sum terms are rounded to 21 bits and the accumulator saturates.
+     - bench ``test=fit`` case fit3; model self-test
+   * - R8
+     - medium
+     - A short ``rst_dsp_n`` pulse missed by pclk lets the core repeat an access, or return an error after a completed write.
+     - A pclk flag, asserted asynchronously, ends an overlapping access with ``pslverr``, and each side waits for the other's line low.
+     - bench ``test=resets_apb``
+   * - R9
+     - high
+     - All SRAM clocks 120 ps early put about 600 macro inputs short of hold, most of the hold-buffer budget.
+     - SRAM clock pins hang on the register tree, and an offset is used only for a measured path.
+     - top clock tree run; ``runs/schedule.rst``
+   * - R10
+     - high
+     - Top skew, lane skew and H-tree mismatch summed past 100 ps, and lane insertion past 595 ps.
+     - One closing budget in the plan (Clocks and modes).
+     - ``make measure-top``, ``make measure-flat``
+   * - R11
+     - medium
+     - The first floorplan was 2.37:1, not 2.5:1.
+     - The outline is derived from the lane's abstract so that it stays 2.5:1; with the trial lane (58.9 x 48.5 um) it is 403.0 x 161.2 um.
+     - ``make check-floorplan-top``
 
 Second review
 -------------
 
-==== ======== ===================================================== ========================================== ===========================
-id   severity failing case                                          fix                                        covered by
-==== ======== ===================================================== ========================================== ===========================
-S1   high     After ``presetn`` alone, clk_dsp still works on read  After a pclk reset the pclk side holds a    bench ``test=resets``
-              A (waiting for a capture). The master starts write B; flush request until clk_dsp answers that it
-              the late acknowledge of A completes B, which was      is idle; only then is an access accepted.
-              never performed.
-S2   high     Reset flags asserted asynchronously reach running     Every reset and reset flag passes two more  structure of
-              flops that take reset through D; some flops of a      flops in its destination domain, so         ``iqc_reset_sync``;
-              bank write take reset and others do not.              assertion is synchronous too.               crossings check (open)
-S3   medium   Port delays had no agreed reference edge; from the    Port delays count from the mean arrival at  integration notes;
-              clock port the DAC output fails by far.               the port registers; the notes give that     sign-off ``clocks`` (open)
-                                                                    arrival at SS and FF for the DAC and
-                                                                    up-converter clocks.
-S4   medium   The capture-invalid mark crossed without an order     The mark has its own synchronizer, holds    bench ``test=loopback``
-              against the pointer; a gap in the last cycle could    until the next start, and the pointer
-              resolve after the pointer reads 128.                  passes a row two cycles after its mark.
-S5   medium   With ``LB_DELAY`` = 0 the cleared pointer can be      The pointer holds zero for four clk_obs     bench ``test=loopback``
-              missed at most clock phases, and the reader waits     cycles after every start before the first
-              for ever.                                             row; ``LB_DELAY`` counts on top of them.
-==== ======== ===================================================== ========================================== ===========================
+The second review's cases were each checked against the design as it stood: S1, S4 and S5
+were built into the RTL before its first simulation, S2 into the reset synchronizers,
+and S3 is settled in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - After ``presetn`` alone, clk_dsp still works on read A (waiting for a capture). The master starts write B, and the late acknowledge of A completes B, which was never performed.
+     - After a pclk reset the pclk side holds a flush request until clk_dsp answers that it is idle; only then is an access accepted.
+     - bench ``test=resets_apb``
+   * - S2
+     - high
+     - Reset flags asserted asynchronously reach running flops that take reset through D, so some flops of a bank write take reset and others do not.
+     - Every reset and reset flag passes two more flops in its destination domain, so assertion is synchronous too.
+     - structure of ``iqc_reset_sync``; sign-off ``crossings``
+   * - S3
+     - medium
+     - Port delays had no agreed reference edge; from the clock port the DAC output fails by far.
+     - Port delays count from the mean arrival at the port registers, and the integration notes say that the DAC and up-converter clocks must match it.
+     - integration notes; sign-off ``clocks`` (port skew)
+   * - S4
+     - medium
+     - The capture-invalid mark crossed without an order against the pointer, so a gap in the last cycle could resolve after the pointer reads 128.
+     - The mark has its own synchronizer and holds until the next start, and the pointer passes a row two cycles after its mark.
+     - bench ``test=loopback``
+   * - S5
+     - medium
+     - With ``LB_DELAY`` = 0 the cleared pointer can be missed at most clock phases, and the reader waits for ever.
+     - The pointer holds zero for four clk_obs cycles after every start before the first row, and ``LB_DELAY`` counts on top of them.
+     - bench ``test=loopback`` (``LB_DELAY`` 0)

@@ -10,19 +10,19 @@ the APB slave and its bridge, and the clock and reset entry. The function is in 
 Units
 -----
 
-================== ===================================================== ===========
-module             function                                              region
-================== ===================================================== ===========
-``iqc_window``     input, vector, history and window registers           north strip
-``iqc_lane``       five-tap widely-linear filter, active and shadow sets  lane array
-``iqc_tap_banks``  five 256 x 64 banks and their arbiter                 east block
-``iqc_tap_loader`` tap conversion and the tap bus                        east block
+=================== ==================================================== ===========
+module              function                                             region
+=================== ==================================================== ===========
+``iqc_window``      input, vector, history and window registers          north strip
+``iqc_lane``        six-tap widely-linear filter, active and shadow sets lane array
+``iqc_tap_banks``   five 256 x 64 banks and their arbiter                east block
+``iqc_tap_loader``  tap conversion and the tap bus                       east block
 ``iqc_dac_capture`` three 128 x 64 single-port banks                     west block
-``iqc_lb_capture`` clk_obs write side, three two-clock 128 x 64 banks     west block
-``iqc_engine``     lag search, gain scaling and LMS fit                  west block
-``iqc_apb_slave``  APB3 slave and the pclk half of the bridge            east block
-``iqc_regs``       clk_dsp half of the bridge, registers and windows     east block
-================== ===================================================== ===========
+``iqc_lb_capture``  clk_obs write side, three two-clock 128 x 64 banks   west block
+``iqc_engine``      lag search, gain scaling and LMS fit                 west block
+``iqc_apb_slave``   APB3 slave and the pclk half of the bridge           east block
+``iqc_regs``        clk_dsp half of the bridge, registers and windows    east block
+=================== ==================================================== ===========
 
 The SRAMs, clock gates, clock muxes, synchronizers and lockup latches sit behind wrappers
 (``iqc_sram_*``, ``iqc_clock_gate``, ``iqc_clock_mux``, ``iqc_sync``,

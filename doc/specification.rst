@@ -186,7 +186,7 @@ loopback sample n, for n = 0 to 1023.
 
 Lag search. For every lag L from -12 to +12 the engine forms
 C(L) = sum over n = 16 to 139 of round21(d[n] x conj(u[n + L])), with d taken as a
-16-bit value d << 4, and the metric |Re C| + |Im C|. The lag is the L with the largest
+16-bit value d << 4, and the metric ``|Re C| + |Im C|``. The lag is the L with the largest
 metric, the lowest L on a tie. It is reported in ``LAG``.
 
 Gain scaling. Every loopback sample used by the fit is v[n] = sat12(round((G x u[n + L])
