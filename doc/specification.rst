@@ -242,16 +242,16 @@ captures and fits abandoned, registers to their reset values. The sample input i
 accepted (taken as zero vectors) and ``dac_data`` is zero during the reset and for six
 cycles after it, while the lanes' pipelines drain. The tap banks and capture banks
 keep their contents. A pclk flag, asserted asynchronously and then passed through two
-pclk flops, tells the APB side of the reset. The APB side therefore sees the reset from
-the second rising pclk edge after ``rst_dsp_n`` falls to the fourth rising pclk edge after
-it rises, and in that time:
+pclk flops, tells the APB side of the reset. The APB side therefore sees the reset at
+every rising pclk edge from the third after ``rst_dsp_n`` falls to the fourth after it
+rises, both included, and in that time:
 
 - an access is refused when the reset is seen at the rising edge that ends the
   access's third cycle, or at any later edge before the access completes, and it then
   ends with ``pslverr`` in the next cycle, so no access lasts fewer than four cycles;
 - such an access does nothing more; a write that clk_dsp had performed before its reset
   stays performed, so a write ended this way is done completely or not at all;
-- an access that completes before the second edge completes normally.
+- an access that completes before the third edge completes normally.
 
 When the reset is no longer seen, the pclk side runs the flush handshake below, and an
 access that has not been refused waits for it and is then performed. An access whose
