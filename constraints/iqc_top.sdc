@@ -48,11 +48,6 @@ set_input_delay {*}$dsp -min 0 [get_ports {smp_data* smp_valid smp_frame}]
 set_output_delay {*}$dsp -max 375 [get_ports dac_data*]
 set_output_delay {*}$dsp -min 0 [get_ports dac_data*]
 
-# The scan outputs are gated low, but the lanes' views give them clk_dsp arcs, so they
-# take the DAC's budget rather than stand open.
-set_output_delay {*}$dsp -max 375 [get_ports scan_out*]
-set_output_delay {*}$dsp -min 0 [get_ports scan_out*]
-
 # LOOPBACK, CLK_OBS
 set obs [at_mean_arrival clk_obs]
 set_input_delay {*}$obs -max 470 [get_ports {lb_data* lb_valid}]
@@ -60,10 +55,36 @@ set_input_delay {*}$obs -min 0 [get_ports {lb_data* lb_valid}]
 
 # APB, PCLK
 set apb [at_mean_arrival pclk]
-set_input_delay {*}$apb -max 5000 [get_ports {psel penable pwrite paddr* pwdata*}]
-set_input_delay {*}$apb -min 0 [get_ports {psel penable pwrite paddr* pwdata*}]
+set apb_inputs [get_ports {psel penable pwrite paddr* pwdata*}]
+set byte_address [get_ports {paddr[0] paddr[1]}]
+set_input_delay {*}$apb -max 5000 [delete_from_list $apb_inputs $byte_address]
+set_input_delay {*}$apb -min 0 [delete_from_list $apb_inputs $byte_address]
+
+# Address bits 1 and 0 drive nothing. Counted from a register's clock pin, a port without
+# loads is taken as an endpoint of its own and left unconstrained, so these two count
+# from the clock.
+set_input_delay -clock pclk -max 5000 $byte_address
+set_input_delay -clock pclk -min 0 $byte_address
 set_output_delay {*}$apb -max 5000 [get_ports {prdata* pready pslverr irq}]
 set_output_delay {*}$apb -min 0 [get_ports {prdata* pready pslverr irq}]
+
+# SCAN OUTPUTS
+# Each chain leaves through a gate that a register of scan_en holds low in func, and
+# nothing outside samples scan_out then. The timer does not carry the constant through
+# that register, so the gates' clock arcs make every scan_out an endpoint in the clock of
+# its chain: the lanes' and the top's first six in clk_dsp, one in clk_obs and one in
+# pclk. A zero output delay leaves each the whole cycle, so no repeater goes in for a
+# value that never changes.
+set scan_dsp {}
+for {set index 0} {$index < 22} {incr index} {
+  lappend scan_dsp "scan_out\[$index\]"
+}
+set_output_delay {*}$dsp -max 0 [get_ports $scan_dsp]
+set_output_delay {*}$dsp -min 0 [get_ports $scan_dsp]
+set_output_delay {*}$obs -max 0 [get_ports {scan_out[22]}]
+set_output_delay {*}$obs -min 0 [get_ports {scan_out[22]}]
+set_output_delay {*}$apb -max 0 [get_ports {scan_out[23]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
 
 # RESETS
 # The reset ports are asserted at any time. They reach only the asynchronous clears of

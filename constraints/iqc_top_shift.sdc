@@ -39,10 +39,3 @@ set_input_delay {*}$tester -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$tester -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$tester -max 5000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
-
-# SCAN OUTPUT GATES
-# scan_en reaches scan_out through each chain's output gate, in the lanes too. The tester
-# raises scan_en at least one scan_clk cycle before the first strobe of scan_out, so this
-# path has two cycles, and its hold stays on the launching edge.
-set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
-set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]

@@ -254,19 +254,27 @@ if {$design eq "iqc_top"} {
     }
   }
 
-  # Plain channels between neighbouring lanes, across and along the rows.
+  # Plain channels between neighbouring lanes, across and along the rows: for each lane
+  # the gap to its nearest lane to the east and to the north.
   set widest 0.0
   foreach first $lanes {
     set a [$first getBBox]
+    set east {}
+    set north {}
     foreach second $lanes {
       set b [$second getBBox]
       set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
       set overlap_x [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
       if {$overlap_y > 0 && [$b xMin] >= [$a xMax]} {
-        set widest [expr {max($widest, [um [expr {[$b xMin] - [$a xMax]}]])}]
+        lappend east [um [expr {[$b xMin] - [$a xMax]}]]
       }
       if {$overlap_x > 0 && [$b yMin] >= [$a yMax]} {
-        set widest [expr {max($widest, [um [expr {[$b yMin] - [$a yMax]}]])}]
+        lappend north [um [expr {[$b yMin] - [$a yMax]}]]
+      }
+    }
+    foreach gaps [list $east $north] {
+      if {[llength $gaps]} {
+        set widest [expr {max($widest, [tcl::mathfunc::min {*}$gaps])}]
       }
     }
   }
@@ -400,7 +408,8 @@ set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if {$enable_loads > 16} {
   lappend problems "scan_en drives $enable_loads pins without a buffer tree"
 }
-set expected [expr {$design eq "iqc_lane" ? 2 : 4}]
+# Two chains in each lane; the top's own are six in clk_dsp, one in clk_obs and one in pclk.
+set expected [expr {$design eq "iqc_lane" ? 2 : 8}]
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 verdict scan_chains [expr {$chains == $expected && $longest <= $longest_chain && ![llength $problems]}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 3] ", "] : "$chains chains of [join $lengths {, }] flops ($flops scan flops), at most $longest_chain"}]

@@ -7,6 +7,13 @@ synth = "build/iqc_top/1_synth.v"
 def = "build/iqc_top/final.def"
 gds = "build/iqc_top/final.gds"
 
+# POWER
+# Feed points from the top's power grid stage (its power_sources.toml): every M9 strap of a
+# rail under each 16 um bump of that rail, on the 25 um by 50 um array centred on the die.
+[power]
+sources.VDD = [["M9", 18.680, 30.595], ["M9", 12.280, 30.595], ["M9", 69.880, 30.595], ["M9", 63.480, 30.595], ["M9", 57.080, 30.595], ["M9", 121.080, 30.595], ["M9", 114.680, 30.595], ["M9", 108.280, 30.595], ["M9", 165.880, 30.595], ["M9", 159.480, 30.595], ["M9", 217.080, 30.595], ["M9", 210.680, 30.595], ["M9", 268.280, 30.595], ["M9", 261.880, 30.595], ["M9", 319.480, 30.595], ["M9", 313.080, 30.595], ["M9", 306.680, 30.595], ["M9", 370.680, 30.595], ["M9", 364.280, 30.595], ["M9", 357.880, 30.595], ["M9", 44.280, 80.595], ["M9", 37.880, 80.595], ["M9", 31.480, 80.595], ["M9", 95.480, 80.595], ["M9", 89.080, 80.595], ["M9", 82.680, 80.595], ["M9", 146.680, 80.595], ["M9", 140.280, 80.595], ["M9", 133.880, 80.595], ["M9", 191.480, 80.595], ["M9", 185.080, 80.595], ["M9", 242.680, 80.595], ["M9", 236.280, 80.595], ["M9", 293.880, 80.595], ["M9", 287.480, 80.595], ["M9", 281.080, 80.595], ["M9", 345.080, 80.595], ["M9", 338.680, 80.595], ["M9", 332.280, 80.595], ["M9", 396.280, 80.595], ["M9", 389.880, 80.595], ["M9", 383.480, 80.595], ["M9", 18.680, 130.595], ["M9", 12.280, 130.595], ["M9", 69.880, 130.595], ["M9", 63.480, 130.595], ["M9", 57.080, 130.595], ["M9", 121.080, 130.595], ["M9", 114.680, 130.595], ["M9", 108.280, 130.595], ["M9", 165.880, 130.595], ["M9", 159.480, 130.595], ["M9", 217.080, 130.595], ["M9", 210.680, 130.595], ["M9", 268.280, 130.595], ["M9", 261.880, 130.595], ["M9", 319.480, 130.595], ["M9", 313.080, 130.595], ["M9", 306.680, 130.595], ["M9", 370.680, 130.595], ["M9", 364.280, 130.595], ["M9", 357.880, 130.595]]
+sources.VSS = [["M9", 41.080, 30.595], ["M9", 34.680, 30.595], ["M9", 92.280, 30.595], ["M9", 85.880, 30.595], ["M9", 143.480, 30.595], ["M9", 137.080, 30.595], ["M9", 194.680, 30.595], ["M9", 188.280, 30.595], ["M9", 181.880, 30.595], ["M9", 245.880, 30.595], ["M9", 239.480, 30.595], ["M9", 233.080, 30.595], ["M9", 290.680, 30.595], ["M9", 284.280, 30.595], ["M9", 341.880, 30.595], ["M9", 335.480, 30.595], ["M9", 393.080, 30.595], ["M9", 386.680, 30.595], ["M9", 21.880, 80.595], ["M9", 15.480, 80.595], ["M9", 9.080, 80.595], ["M9", 66.680, 80.595], ["M9", 60.280, 80.595], ["M9", 117.880, 80.595], ["M9", 111.480, 80.595], ["M9", 169.080, 80.595], ["M9", 162.680, 80.595], ["M9", 156.280, 80.595], ["M9", 220.280, 80.595], ["M9", 213.880, 80.595], ["M9", 207.480, 80.595], ["M9", 271.480, 80.595], ["M9", 265.080, 80.595], ["M9", 258.680, 80.595], ["M9", 316.280, 80.595], ["M9", 309.880, 80.595], ["M9", 367.480, 80.595], ["M9", 361.080, 80.595], ["M9", 41.080, 130.595], ["M9", 34.680, 130.595], ["M9", 92.280, 130.595], ["M9", 85.880, 130.595], ["M9", 143.480, 130.595], ["M9", 137.080, 130.595], ["M9", 194.680, 130.595], ["M9", 188.280, 130.595], ["M9", 181.880, 130.595], ["M9", 245.880, 130.595], ["M9", 239.480, 130.595], ["M9", 233.080, 130.595], ["M9", 290.680, 130.595], ["M9", 284.280, 130.595], ["M9", 341.880, 130.595], ["M9", 335.480, 130.595], ["M9", 393.080, 130.595], ["M9", 386.680, 130.595]]
+
 # MODES
 [[mode]]
 name = "func"
@@ -34,6 +41,14 @@ name = "iqc_lane"
 lef = "build/iqc_lane/iqc_lane.lef"
 gds = "build/iqc_lane/final.gds"
 lib = { slow = "build/iqc_lane/iqc_lane_ss.lib", fast = "build/iqc_lane/iqc_lane_ff.lib", typical = "build/iqc_lane/iqc_lane_tt.lib" }
+
+# PORT BUDGETS
+# In the functional mode the scan outputs are held low by their gates and nothing samples
+# them, so they take the whole cycle.
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
 
 # SCAN
 [[inserted]]

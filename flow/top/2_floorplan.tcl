@@ -89,6 +89,14 @@ set die_height [expr {$core_height + 2 * $margin}]
 set die_width [ceil_to [expr {$ratio * $die_height}] $site_width]
 set core_width [expr {$die_width - 2 * $margin}]
 
+# OUTLINE
+# The placed lane's abstract is 58.932 x 48.547 um. On the pin grid its pitches come to
+# 70.848 um across and 60.480 um up, which leaves channels of 11.916 and 11.933 um and an
+# array of 271.476 x 109.027 um. A side block needs two bank columns of 16.72 um, two pin
+# channels and the grid margin, 64.44 um. The 2.5:1 outline then asks for strips of
+# 24.91 um, above the 20 um floor and the 22.99 um that the 155 um bank column needs. On
+# whole rows the core is 159.030 um high, the die 403.002 x 161.190 um, and the side blocks
+# come out at 64.584 um (west) and 64.782 um (east).
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -130,7 +138,10 @@ set banks [macros_of fakeram_256x64]
 set column_a_x [floor_to [expr {$core_right - $bank_width}] $macro_step_x]
 set column_b_x [floor_to [expr {$column_a_x - $pin_channel - $bank_width}] $macro_step_x]
 
-set bank_pitch [ceil_to $bank_height $macro_step_y]
+# Memories in one column stand at least 0.2 um apart: 48 nm between two banks broke the
+# M4 spacing rule at their edges.
+set macro_gap 0.2
+set bank_pitch [ceil_to [expr {$bank_height + $macro_gap}] $macro_step_y]
 set column_a_bottom [floor_to [expr {$core_middle - 1.5 * $bank_pitch}] $macro_step_y]
 set column_b_bottom [floor_to [expr {$core_middle - $bank_pitch}] $macro_step_y]
 
@@ -150,8 +161,8 @@ foreach bank $banks index {0 1 2 3 4} {
 # reads both, east of the second.
 set loop_x [ceil_to $core_left $macro_step_x]
 set dac_x [ceil_to [expr {$loop_x + $loop_width + $pin_channel}] $macro_step_x]
-set loop_pitch [ceil_to $loop_height $macro_step_y]
-set dac_pitch [ceil_to $dac_height $macro_step_y]
+set loop_pitch [ceil_to [expr {$loop_height + $macro_gap}] $macro_step_y]
+set dac_pitch [ceil_to [expr {$dac_height + $macro_gap}] $macro_step_y]
 set loop_bottom [floor_to [expr {$core_middle - 1.5 * $loop_pitch}] $macro_step_y]
 set dac_bottom [floor_to [expr {$core_middle - 1.5 * $dac_pitch}] $macro_step_y]
 
@@ -201,9 +212,10 @@ $blockage setSoft
 
 # PINS
 # Samples of lanes 2c and 2c+1 enter above column c and leave below it. Loopback enters on
-# the west, APB, clocks, resets and test on the east, with the clocks at mid height where
-# the trunk to the array starts. Side pins use M6, which passes over the macros that are
-# flush with the west and east core edges.
+# the west, APB, clocks, resets and test on the east, with clk_dsp at mid height where
+# the trunk to the array starts and clk_obs at the height of the north strip, along which
+# its trunk runs west. Side pins use M6, which passes over the macros that are flush with
+# the west and east core edges.
 for {set column 0} {$column < 4} {incr column} {
   set left [expr {$array_left + $column * $column_pitch}]
   set span [format "%.3f-%.3f" $left [expr {$left + $lane_width}]]
@@ -216,15 +228,18 @@ set_io_pin_constraint -pin_names {smp_valid smp_frame} \
 
 set_io_pin_constraint -pin_names [concat [bus_bits lb_data 0 192] lb_valid] -region left:* -group -order
 
-set clock_ports {clk_dsp clk_obs pclk scan_clk rst_dsp_n rst_obs_n presetn}
+set clock_ports {clk_dsp pclk scan_clk rst_dsp_n rst_obs_n presetn}
 set apb_ports [concat psel penable pwrite [bus_bits paddr 0 16] [bus_bits pwdata 0 32] \
                  [bus_bits prdata 0 32] pready pslverr irq]
 set scan_width [llength [get_ports scan_in*]]
 set test_ports [concat test_mode scan_en [bus_bits scan_in 0 $scan_width] [bus_bits scan_out 0 $scan_width]]
 set_io_pin_constraint -pin_names $clock_ports \
   -region [format "right:%.3f-%.3f" [expr {$core_middle - 5}] [expr {$core_middle + 5}]] -group
+set north_strip [expr {($array_top + $core_top) / 2}]
+set_io_pin_constraint -pin_names clk_obs \
+  -region [format "right:%.3f-%.3f" [expr {$north_strip - 1}] [expr {$north_strip + 1}]]
 set_io_pin_constraint -pin_names $apb_ports \
-  -region [format "right:%.3f-%.3f" [expr {$core_middle + 10}] [expr {$core_top - 5}]] -group
+  -region [format "right:%.3f-%.3f" [expr {$core_middle + 10}] [expr {$north_strip - 5}]] -group
 set_io_pin_constraint -pin_names $test_ports \
   -region [format "right:%.3f-%.3f" [expr {$core_bottom + 5}] [expr {$core_middle - 10}]] -group
 

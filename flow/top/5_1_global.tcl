@@ -52,4 +52,18 @@ set scan_sync_first {_sync\.sync_q\\\[0\\\]}
 set scan_sync_next {{(_sync\.sync_q\\\[)0(\\\])} {\11\2}}
 source flow/common/scan_stitch.tcl
 
+# CHAIN CHECKS
+# The constraints time scan_out 16 to 21 in clk_dsp, 22 in clk_obs and 23 in pclk, and no
+# chain may hold more than 1,200 flops or end on a synchronizer's first stage.
+set chain_units [concat [lrepeat 6 u_clock_mux_dsp] u_clock_mux_obs u_clock_mux_apb]
+foreach ports $scan_chains members $chains unit $chain_units {
+  set roots [lsort -unique [lmap flop $members { scan_clock_root [[$flop findITerm CLK] getNet] }]]
+  if {[llength $members] > 1200 || [llength $roots] != 1 || ![string match $unit.* [lindex $roots 0]]} {
+    error "scan: chain to [lindex $ports 1] has [llength $members] flops clocked from $roots"
+  }
+  if {[regexp $scan_sync_first [[lindex $members end] getName]]} {
+    error "scan: chain to [lindex $ports 1] ends on [[lindex $members end] getName]"
+  }
+}
+
 write_db $::env(RESULTS)/5_1_global.odb

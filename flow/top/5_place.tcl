@@ -1,4 +1,5 @@
 source flow/common/liberty.tcl
+source tools/hooks.tcl
 source flow/top/lane_views.tcl
 read_db $::env(RESULTS)/5_1_global.odb
 source flow/common/timing.tcl
@@ -12,7 +13,7 @@ global_placement -timing_driven -routability_driven -incremental -density 0.65
 # buses between the side blocks cross the whole array, and the slew repair alone strings
 # small buffers along them, so setup is repaired here, on ideal clocks, ahead of the tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

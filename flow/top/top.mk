@@ -1,4 +1,4 @@
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-picture clean-top
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final top-gds top-picture clean-top
 
 # TOP FILES
 # The lanes are read as their abstract and timing view, so the top leaves their RTL out
@@ -9,9 +9,15 @@ TOP_SDC := constraints/iqc_top.sdc constraints/iqc_top_shift.sdc
 TOP_CELLS := $(sort $(wildcard flow/cells/*.v))
 LANE_LEF := $(LANE)/iqc_lane.lef
 LANE_LIB := $(LANE)/iqc_lane_ss.lib
-LANE_VIEWS := $(LANE_LEF) $(LANE_LIB) flow/top/lane_views.tcl
+LANE_SHIFT_LIB := $(LANE)/iqc_lane_shift_ss.lib
+LANE_VIEWS := $(LANE_LEF) $(LANE_LIB) $(LANE_SHIFT_LIB) flow/top/lane_views.tcl
+LANE_FAST_LIB := $(LANE)/iqc_lane_ff.lib
+LANE_SHIFT_FAST_LIB := $(LANE)/iqc_lane_shift_ff.lib
+TOP_ROUTED := $(LANE_FAST_LIB) $(LANE_SHIFT_FAST_LIB) flow/top/fast_views.tcl flow/common/fast.tcl \
+  flow/common/corners.tcl flow/common/hold_cells.tcl flow/common/port_buffers.tcl flow/common/stage_reports.tcl \
+  flow/top/clock_report.tcl flow/top/hold_margins.tcl
 
-export LANE_LEF LANE_LIB
+export LANE_LEF LANE_LIB LANE_SHIFT_LIB LANE_FAST_LIB LANE_SHIFT_FAST_LIB
 $(TOP)/%: DESIGN := iqc_top
 $(TOP)/%: RESULTS := $(TOP)
 $(TOP)/%: FUNC_SDC := constraints/iqc_top.sdc
@@ -55,17 +61,55 @@ $(TOP)/5_place.sha: $(TOP)/5_1_global.odb FORCE
 $(TOP)/5_place.odb: $(TOP)/5_place.sha
 	$(call stage,$(ROUTER_RUN) flow/top/5_place.tcl,top placement,$(TOP)/5_place.log)
 
+$(TOP)/6_cts.sha: $(TOP)/5_place.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/5_place.sha flow/top/6_cts.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/6_cts.odb: $(TOP)/6_cts.sha
+	$(call stage,$(ROUTER_RUN) flow/top/6_cts.tcl,top clock tree,$(TOP)/6_cts.log)
+
+$(TOP)/7_1_global_route.sha: $(TOP)/6_cts.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/6_cts.sha flow/top/7_1_global_route.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/7_1_global_route.odb: $(TOP)/7_1_global_route.sha
+	$(call stage,$(ROUTER_RUN) flow/top/7_1_global_route.tcl,top global route,$(TOP)/7_1_global_route.log)
+
+$(TOP)/7_route.sha: $(TOP)/7_1_global_route.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/7_1_global_route.sha flow/top/7_route.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/7_route.odb: $(TOP)/7_route.sha
+	$(call stage,$(ROUTER_RUN) flow/top/7_route.tcl,top detailed route,$(TOP)/7_route.log)
+
+$(TOP)/8_final.sha: $(TOP)/7_route.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/7_route.sha flow/top/8_final.tcl flow/common/checks.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/8_final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/8_final.sha
+	$(call stage,$(ROUTER_RUN) flow/top/8_final.tcl,top fill and final database,$(TOP)/8_final.log)
+
+# The kit has no layout for the SRAM models, so their cells stay empty in the GDS.
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE_LEF) flow/common/merge_gds.sh
+	$(call stage,GDS_ALLOW_EMPTY='fake.*' flow/common/merge_gds.sh iqc_top $(TOP)/final.def $@ $(LANE_LEF) $(LANE)/final.gds \
+	  $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef),top GDS merge,$(TOP)/merge_gds.log)
+
 $(TOP)/place.png: $(TOP)/5_place.odb flow/top/picture.tcl
 	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set in tools/tools.mk))
 	PICTURE_DEF=$(TOP)/5_place.def PICTURE=$(abspath $@) $(PICTURE_RUN) flow/top/picture.tcl > $(TOP)/picture.log 2>&1
+
+$(TOP)/route.png: $(TOP)/final.def flow/top/picture.tcl
+	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set in tools/tools.mk))
+	PICTURE_DEF=$(TOP)/final.def PICTURE=$(abspath $@) PICTURE_WIRES=1 $(PICTURE_RUN) flow/top/picture.tcl > $(TOP)/picture_route.log 2>&1
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
-top-picture: $(TOP)/place.png
-top: top-place
+top-cts: $(TOP)/6_cts.odb
+top-global-route: $(TOP)/7_1_global_route.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/8_final.odb
+top-gds: $(TOP)/final.gds
+top-picture: $(TOP)/place.png $(TOP)/route.png
+top: top-gds top-picture
 
 clean-top:
 	rm -rf $(TOP)
