@@ -763,6 +763,13 @@ module iqc_tb;
   //==========================================================================================
   // TAP WORD MAP: THE HIGHEST SET READ THROUGH THE OUTPUT
   //==========================================================================================
+  // A tap word whose conversion gives exactly the coefficients a, b, c and d (Q2.8 codes).
+  function automatic logic [63:0] coefficient_word(int a, int b, int c, int d);
+    return pack_word(32 * (a + d), 32 * (c - b), 32 * (a - d), 32 * (c + b));
+  endfunction
+
+  int booth_codes [8] = '{-1, -342, 341, -512, 511, -2, 1, -129};
+
   task automatic run_taps_map();
     logic [63:0] convert_words [64];
     logic [39:0] convert_coefficients [64];
@@ -836,13 +843,6 @@ module iqc_tb;
     stream.mode = stream.ZERO;
     wait_dsp(20);
   endtask
-
-  // A tap word whose conversion gives exactly the coefficients a, b, c and d (Q2.8 codes).
-  function automatic logic [63:0] coefficient_word(int a, int b, int c, int d);
-    return pack_word(32 * (a + d), 32 * (c - b), 32 * (a - d), 32 * (c + b));
-  endfunction
-
-  int booth_codes [8] = '{-1, -342, 341, -512, 511, -2, 1, -129};
 
   //==========================================================================================
   // FIT FROM THE REFERENCE CASE
@@ -968,8 +968,14 @@ module iqc_tb;
         end
       endcase
       if (polls % 8 == 7) begin
+        stream.frame_every = 0;
         load_set(other_set);
         swap();
+      end else if (polls > 0) begin
+        // The active set loads again while every vector carries a strobe, which keeps the loader busy
+        // and swaps in the same words.
+        stream.frame_every = 1;
+        write_register(LOAD, (32'h1 << START) | 32'(other_set));
       end
       read_register(FIT, data);
       polls = polls + 1;
@@ -979,6 +985,7 @@ module iqc_tb;
         break;
       end
     end
+    stream.frame_every = 0;
     $display("fit ended after %0d rounds of traffic, at %0.1f us", polls, $realtime / 1000.0);
     read_register(STATUS, data);
     if (data[FIT_DONE] !== 1'b1) fail($sformatf("STATUS reads %h after the fit", data));
@@ -1181,6 +1188,16 @@ module iqc_tb;
       expect_refused(1'b0, 16'(undefined[i]), "undefined address");
       expect_refused(1'b1, 16'(undefined[i]), "undefined address");
     end
+    // every word of the first 256 bytes, and ID with address bits 1 and 0 set
+    for (int address = 0; address < 16'h100; address += 4) begin
+      if (address <= IRQ_EN || (address >= DC && address < DC + 16'h20)) begin
+        read_register(16'(address), data);
+      end else begin
+        expect_refused(1'b0, 16'(address), "register page");
+        expect_refused(1'b1, 16'(address), "register page");
+      end
+    end
+    for (int low = 1; low < 4; low++) expect_register(ID + 16'(low), ID_VALUE, "ID with address bits 1 and 0 set");
     expect_refused(1'b1, ID, "write to ID");
     expect_refused(1'b1, LAG, "write to LAG");
     expect_refused(1'b1, DAC_WINDOW + 16'h10, "write to the DAC capture");
@@ -1229,14 +1246,17 @@ module iqc_tb;
   //==========================================================================================
   // RESET WINDOW SEEN BY THE APB SIDE
   // Accesses near a rst_dsp_n pulse are judged by the indices of the rising pclk edges that open their
-  // cycles, against the window from the second edge after the fall to the fourth edge after the release.
+  // cycles. The APB side sees the reset at the edges from the third after the fall to the fourth after
+  // the release, both included, and refuses an access at the first of them from the edge that ends its
+  // third cycle on, in the cycle that this edge opens.
   localparam realtime SAME_TIME = 0.0005;
   localparam int WRITE_LOST = 0;
   localparam int WRITE_DONE = 1;
   localparam int WRITE_EITHER = 2;
 
   realtime pclk_rises [$];
-  int window_outcomes [4] = '{0, 0, 0, 0};   // after the window, started in it, refused in progress, done before it
+  // not reached, refused after psel in the window, refused in progress, done first, started in the window and performed
+  int window_outcomes [5] = '{0, 0, 0, 0, 0};
   int window_races = 0;
 
   always @(posedge pclk) pclk_rises.push_back($realtime);
@@ -1255,44 +1275,40 @@ module iqc_tb;
     return i > 0 && pclk_rises[i - 1] > t - SAME_TIME;
   endfunction
 
-  // One reading of the window [seen_from, seen_to); first and last open the access's first and last cycles.
-  function automatic int window_outcome(int seen_from, int seen_to, int first);
-    if (first >= seen_to) return 0;
-    if (first >= seen_from) return 1;
-    return 2;
+  // One reading of the window, the edges seen_from to seen_to; first opens the access's first cycle.
+  // Returns the edge at which the access is refused unless it has completed, or -1 if there is none.
+  function automatic int refusal_edge(int seen_from, int seen_to, int first);
+    int edge_index;
+    edge_index = (first + 3 > seen_from) ? first + 3 : seen_from;
+    return (edge_index <= seen_to) ? edge_index : -1;
   endfunction
 
   function automatic bit window_allows(int seen_from, int seen_to, int first, int last, logic error, output int kind,
                                        output int effect);
-    int refused_in;
-    kind = window_outcome(seen_from, seen_to, first);
-    if (kind == 0) begin
+    int refused_at;
+    refused_at = refusal_edge(seen_from, seen_to, first);
+    if (refused_at < 0) begin
+      kind = (first >= seen_from && first <= seen_to) ? 4 : 0;
       effect = WRITE_DONE;
       return error === 1'b0;
-    end
-    if (kind == 1) begin
-      effect = WRITE_LOST;
-      return error === 1'b1 && last == first + 3;
     end
     if (error === 1'b0) begin
       kind = 3;
       effect = WRITE_DONE;
-      return last <= seen_from;
+      return last < refused_at;
     end
-    effect = WRITE_EITHER;
-    refused_in = (seen_from + 1 > first + 3) ? seen_from + 1 : first + 3;
-    return error === 1'b1 && last == refused_in;
+    kind = (first >= seen_from) ? 1 : 2;
+    effect = (first >= seen_from) ? WRITE_LOST : WRITE_EITHER;
+    return error === 1'b1 && last == refused_at;
   endfunction
 
   function automatic string window_rule(int seen_from, int seen_to, int first);
-    int refused_in;
-    refused_in = (seen_from + 1 > first + 3) ? seen_from + 1 : first + 3;
-    case (window_outcome(seen_from, seen_to, first))
-      0: return "must complete without pslverr";
-      1: return "must end with pslverr in cycle 4";
-      default: return $sformatf("must complete by cycle %0d or end with pslverr in cycle %0d", seen_from - first + 1,
-                                refused_in - first + 1);
-    endcase
+    int refused_at;
+    refused_at = refusal_edge(seen_from, seen_to, first);
+    if (refused_at < 0) return "must complete without pslverr";
+    if (refused_at == first + 3) return "must end with pslverr in cycle 4";
+    return $sformatf("must complete by cycle %0d or end with pslverr in cycle %0d", refused_at - first,
+                     refused_at - first + 1);
   endfunction
 
   // Checks the access that has just ended against the last rst_dsp_n pulse, and returns what a write may
@@ -1316,11 +1332,11 @@ module iqc_tb;
     // rst_dsp_n changing on a rising pclk edge is caught by the synchronizer on that edge or on the next
     // one, so both readings of that one window edge are allowed. Every other edge is counted exactly.
     fall_edge = rise_after(dsp_fall);
-    seen_from.push_back(fall_edge + 1);
-    if (rise_at(dsp_fall)) seen_from.push_back(fall_edge);
+    seen_from.push_back(fall_edge + 2);
+    if (rise_at(dsp_fall)) seen_from.push_back(fall_edge + 1);
     rise_edge = rise_after(dsp_rise);
-    seen_to.push_back(rise_edge + 1);
-    if (rise_at(dsp_rise)) seen_to.push_back(rise_edge);
+    seen_to.push_back(rise_edge + 3);
+    if (rise_at(dsp_rise)) seen_to.push_back(rise_edge + 2);
     if (seen_from.size() + seen_to.size() > 2) window_races = window_races + 1;
 
     matched = 1'b0;
@@ -1337,8 +1353,8 @@ module iqc_tb;
       end
     end
     if (!matched) begin
-      fail($sformatf("%s: ended in cycle %0d with pslverr %b; the reset is seen in its cycles %0d to %0d, so it %s (psel at %0.1f ns, rst_dsp_n low %0.1f to %0.1f ns)",
-                     what, last - first + 1, error, seen_from[0] - first + 1, seen_to[0] - first, rules, apb.start_time,
+      fail($sformatf("%s: ended in cycle %0d with pslverr %b; the reset is seen at the edges ending its cycles %0d to %0d, so it %s (psel at %0.1f ns, rst_dsp_n low %0.1f to %0.1f ns)",
+                     what, last - first + 1, error, seen_from[0] - first, seen_to[0] - first, rules, apb.start_time,
                      dsp_fall, dsp_rise));
     end
     if (!write && error === 1'b1 && data !== 32'h0) fail($sformatf("%s: refused read returned %h", what, data));
@@ -1412,7 +1428,8 @@ module iqc_tb;
   endtask
 
   // The first access after a rst_dsp_n pulse, with psel rising right after the release, in the cycle that
-  // opens on rising pclk edge 3 or 4 after it, or five pclk cycles after it.
+  // opens on rising pclk edge 1 to 4 after it, or five pclk cycles after it.
+  // From edge 2 on the access must be performed.
   task automatic access_after_dsp_reset(real width, real phase, int start);
     logic [31:0] data;
     logic [31:0] value;
@@ -1435,7 +1452,7 @@ module iqc_tb;
       return;
     end
     judge_access(what, 1'b1, error, data, 32'h0, 1'b0, effect);
-    if (start == 5 && error !== 1'b0) fail($sformatf("%s: refused", what));
+    if (start >= 2 && error !== 1'b0) fail($sformatf("%s: refused", what));
     read_after_reset(what, DC + 16'd12, data);
     if (!effect_seen(effect, 64'(data), 64'h0, 64'(value))) fail($sformatf("%s: DC3 reads %h, written %h, pslverr %b", what, data, value, error));
     dc_model[3] = data[23:0];
@@ -1501,8 +1518,9 @@ module iqc_tb;
         for (int p = 0; p < 3; p++) access_after_reset(kind, widths[w], 0.7 + 3.1 * p);
       end
     end
-    $display("reset window: %0d accesses after it, %0d started in it, %0d refused in progress, %0d done before it, %0d on a racing edge",
-             window_outcomes[0], window_outcomes[1], window_outcomes[2], window_outcomes[3], window_races);
+    $display("reset window: %0d accesses not reached, %0d refused after psel in it, %0d refused in progress, %0d done before it, %0d started in it and performed, %0d on a racing edge",
+             window_outcomes[0], window_outcomes[1], window_outcomes[2], window_outcomes[3], window_outcomes[4],
+             window_races);
     foreach (window_outcomes[k]) begin
       if (window_outcomes[k] == 0) fail($sformatf("no access met reset window outcome %0d", k));
     end
@@ -1769,7 +1787,7 @@ module iqc_tb;
   end
 
   // WATCHDOG
-  // The longest run takes about 75 us of simulated time. A run that goes wrong stops early, once it
+  // The longest run takes about 90 us of simulated time. A run that goes wrong stops early, once it
   // has 50 errors, to save the time of the runs that repeat it.
   initial begin
     repeat (25) begin
