@@ -1,0 +1,16 @@
+name,figure,value
+iqc_lane,bench_cycles,13968
+iqc_lane,bench_latency_cycles,9
+iqc_lane,bench_samples_per_cycle,8
+iqc_lane,cell_area_um2,1774.39
+iqc_lane,core_area_um2,2620.33
+iqc_lane,die_area_um2,2860.97
+iqc_lane,excepted_endpoints,0
+iqc_lane,exceptions,1
+iqc_lane,hold_slack_ns,0.007541
+iqc_lane,period_ns,0.941176
+iqc_lane,power_mw,2.89838
+iqc_lane,setup_slack_ns,0.010165
+iqc_lane,synth_cells,9769
+iqc_lane,timed_endpoints,9203
+iqc_lane,wire_length_um,47141.1
