@@ -196,7 +196,7 @@ check-floorplan-fault: $(LANE)/5_place.odb
 # CI stops at placement, so the top is built on the lane's placement-stage views.
 ci: export LANE_VIEWS_FROM := place
 ci:
-	signoff run signoff/iqc_top.toml --only lock,design,bench
+	signoff run signoff/iqc_top.toml -j 4 --only lock,design,bench,mutants,coverage
 	$(MAKE) lane-place
 	$(MAKE) lane-equivalence
 	$(MAKE) lane-early
@@ -206,9 +206,16 @@ ci:
 
 # SIGN-OFF
 # Every level from its own checkout, outside CI.
-signoff: lane-gds
-	signoff run signoff/iqc_lane.toml
-	signoff run signoff/iqc_top.toml
+# The lane is judged before the top, whose levels check reads the lane's run. The own
+# checks follow, and every step runs even when an earlier one fails.
+signoff: lane top
+	failed=0; \
+	signoff run signoff/iqc_lane.toml -j 4 || failed=1; \
+	signoff run signoff/iqc_top.toml -j 4 || failed=1; \
+	for check in measure-lane measure-top measure-flat xprop lane-scan-flush; do \
+	  $(MAKE) $$check || failed=1; \
+	done; \
+	exit $$failed
 
 clean-lane:
 	rm -rf $(LANE)

@@ -51,9 +51,13 @@ lassign [dict get $worst setup] setup setup_scene
 lassign [dict get $worst hold] hold hold_scene
 lassign [dict get $worst inner_setup] inner_setup inner_setup_scene
 lassign [dict get $worst inner_hold] inner_hold inner_hold_scene
-set ok [expr {$setup >= 0.0 && $hold >= 0.0}]
-puts [format "%s flat timing: worst setup %.1f ps (%s), worst hold %.1f ps (%s),\
-  between registers %.1f ps (%s) and %.1f ps (%s), %s" \
-  [expr {$ok ? "PASS" : "FAIL"}] $setup $setup_scene $hold $hold_scene \
-  $inner_setup $inner_setup_scene $inner_hold $inner_hold_scene $origin]
+# The verdict is on paths between registers, which cross the hierarchy and which the top's
+# sign-off, timing the lanes by their Liberty, cannot see. Port paths are judged by that
+# sign-off, whose reference for port delays leaves the lanes' registers out; here they
+# are only reported.
+set ok [expr {$inner_setup >= 0.0 && $inner_hold >= 0.0}]
+puts [format "%s flat timing: between registers setup %.1f ps (%s) and hold %.1f ps (%s);\
+  with ports, reported only, setup %.1f ps (%s) and hold %.1f ps (%s), %s" \
+  [expr {$ok ? "PASS" : "FAIL"}] $inner_setup $inner_setup_scene $inner_hold $inner_hold_scene \
+  $setup $setup_scene $hold $hold_scene $origin]
 exit [expr {!$ok}]
