@@ -155,7 +155,7 @@ foreach ports $scan_chains members $chains {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_$latches]
+      set net [odb::dbNet_create $block scan_lockup_${latches}_net]
       [$latch findITerm Q] connect $net
       $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED

@@ -88,7 +88,8 @@ foreach iterm $lane_pins {
 proc clock_buffer {name input place {master BUFx12_ASAP7_75t_L}} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  # The net takes its own name, since a netlist cannot give a cell and a net one name.
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   set master [$inst getMaster]
@@ -211,7 +212,7 @@ foreach {iterm register} $memory_pins {
   }] 0] getInst]
   set buffer [odb::dbInst_create $block [$leaf getMaster] clk_memory_leaf_$index]
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  set net [odb::dbNet_create $block clk_memory_leaf_$index]
+  set net [odb::dbNet_create $block clk_memory_leaf_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
