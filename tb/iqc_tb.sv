@@ -613,9 +613,16 @@ module iqc_tb;
   //==========================================================================================
   // WORKLOAD: SUSTAINED TRAFFIC, THROUGHPUT AND LATENCY
   //==========================================================================================
+  // Between them these codes give every Booth triple at every radix-4 digit of a 10-bit coefficient.
+  int digit_codes [8] = '{-385, -332, -234, -37, 72, 237, 290, 384};
+
   task automatic run_workload();
     real samples_per_cycle;
     logic [191:0] expected;
+    int zero_errors;
+
+    // Samples flow before the first swap, so the reset value of the active set is judged.
+    stream.mode = stream.RANDOM;
     make_set(16384 * 7 / 8, 1200);
     write_set(9);
     write_all_dc(200);
@@ -650,6 +657,49 @@ module iqc_tb;
     // INVALID VECTORS ARE ZERO SAMPLES
     stream.mode = stream.RANDOM_VALID;
     wait_dsp(400);
+
+    // BOOTH DIGITS: over eight sets every coefficient of every lane and tap takes each code once. No
+    // output can saturate at 100 codes of sample amplitude, so every partial product reaches dac_data.
+    stream.mode = stream.RANDOM;
+    stream.rails = 1'b0;
+    stream.amplitude = 100;
+    for (int s = 0; s < 8; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        for (int t = 0; t < TAPS; t++) begin
+          set_words[l * TAPS + t] = coefficient_word(digit_codes[(s + l + 2 * t) % 8], digit_codes[(s + l + 2 * t + 3) % 8],
+                                                     digit_codes[(s + l + 2 * t + 5) % 8], digit_codes[(s + l + 2 * t + 6) % 8]);
+        end
+      end
+      write_set(10);
+      load_and_swap(10);
+      wait_dsp(64);
+    end
+
+    // rst_dsp_n WITH A SET OF ALL ONES ACTIVE: after the drain the output stays zero, and strobes swap
+    // nothing in. Full-scale samples make a single coefficient bit left over visible.
+    stream.rails = 1'b1;
+    stream.amplitude = 2047;
+    for (int w = 0; w < SET_WORDS; w++) set_words[w] = coefficient_word(-1, -1, -1, -1);
+    write_set(10);
+    for (int l = 0; l < 8; l++) write_dc(l, 24'hffffff);
+    load_and_swap(10);
+    wait_dsp(100);
+    stream.frame_every = 8;
+    wait_dsp(20);
+    pulse_dsp(5.0);
+    wait (stream.cycle >= stream.skip_until);
+    zero_errors = 0;
+    repeat (200) begin
+      @(negedge clk_dsp);
+      if (dac_data !== '0) zero_errors = zero_errors + 1;
+    end
+    if (zero_errors != 0) fail($sformatf("dac_data is not zero in %0d of 200 vectors after rst_dsp_n", zero_errors));
+    stream.frame_every = 0;
+    for (int l = 0; l < 8; l++) dc_model[l] = '0;
+
+    // The banks keep set 9, which loads again with the reset DC registers.
+    load_and_swap(9);
+    wait_dsp(100);
     stream.mode = stream.ZERO;
     wait_dsp(20);
     $display("FIGURE samples_per_cycle %.3f", samples_per_cycle);
@@ -1787,7 +1837,7 @@ module iqc_tb;
   end
 
   // WATCHDOG
-  // The longest run takes about 90 us of simulated time. A run that goes wrong stops early, once it
+  // The longest run takes about 105 us of simulated time. A run that goes wrong stops early, once it
   // has 50 errors, to save the time of the runs that repeat it.
   initial begin
     repeat (25) begin

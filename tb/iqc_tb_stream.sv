@@ -28,6 +28,7 @@ module iqc_tb_stream (
   // CONTROL, SET BY THE BENCH
   int mode = ZERO;
   int amplitude = 2047;
+  bit rails = 1'b1;                     // random samples may hit full scale
   logic [191:0] constant_vector = '0;
   logic [191:0] marker_vector = '0;
   bit marker_request = 1'b0;
@@ -263,8 +264,8 @@ module iqc_tb_stream (
   function automatic logic [11:0] random_rail();
     int pick;
     pick = int'($urandom_range(15, 0));
-    if (pick == 0) return 12'h7ff;
-    if (pick == 1) return 12'h800;
+    if (rails && pick == 0) return 12'h7ff;
+    if (rails && pick == 1) return 12'h800;
     return 12'(int'($urandom_range(2 * amplitude, 0)) - amplitude);
   endfunction
 
