@@ -56,3 +56,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are added by the layout flow after the floorplan"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers and windows are word-aligned, so the APB address bits 1 and 0 are ignored as the interface states"
+
+# CROSSINGS
+# Every signal that changes domain enters a two- or three-flop synchronizer: the bridge's
+# held values, request, flush and acknowledge lines, the loopback enable and held delay,
+# the Gray row pointer and invalid mark, and the interrupt level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.flush_req_q", "u_apb_slave.hold_addr_q", "u_apb_slave.hold_wdata_q", "u_apb_slave.hold_write_q", "u_apb_slave.req_q", "u_lb_capture.delay_q", "u_lb_capture.enable_q", "u_lb_capture.u_writer.mark_q", "u_lb_capture.u_writer.pointer_q", "u_regs.ack_err_q", "u_regs.ack_q", "u_regs.ack_rdata_q", "u_regs.flush_ack_q", "u_regs.irq_q"]
+reason = "bridge qualifiers and held values, loopback enable and held delay, Gray row pointer, invalid mark and interrupt, each into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_reset_sync_apb.sync_q"]
+reason = "the APB reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_obs_n"]
+to = ["u_lb_capture.u_obs_flag.sync_q", "u_reset_sync_obs.sync_q"]
+reason = "the clk_obs reset and its flag into clk_dsp, each asserted asynchronously and released through a synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dsp_n"]
+to = ["u_apb_slave.u_core_flag.sync_q", "u_reset_sync_dsp.sync_q"]
+reason = "the clk_dsp reset and its flag into pclk, each asserted asynchronously and released through a synchronizer"
