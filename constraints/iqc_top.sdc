@@ -73,18 +73,28 @@ set_output_delay {*}$apb -min 0 [get_ports {prdata* pready pslverr irq}]
 # nothing outside samples scan_out then. The timer does not carry the constant through
 # that register, so the gates' clock arcs make every scan_out an endpoint in the clock of
 # its chain: the lanes' and the top's first six in clk_dsp, one in clk_obs and one in
-# pclk. A zero output delay leaves each the whole cycle, so no repeater goes in for a
-# value that never changes.
+# pclk. Each takes the output budget of its clock's data outputs (the DAC's 375 ps, or
+# APB's 5 ns).
 set scan_dsp {}
 for {set index 0} {$index < 22} {incr index} {
   lappend scan_dsp "scan_out\[$index\]"
 }
-set_output_delay {*}$dsp -max 0 [get_ports $scan_dsp]
+set_output_delay {*}$dsp -max 375 [get_ports $scan_dsp]
 set_output_delay {*}$dsp -min 0 [get_ports $scan_dsp]
-set_output_delay {*}$obs -max 0 [get_ports {scan_out[22]}]
+set_output_delay {*}$obs -max 375 [get_ports {scan_out[22]}]
 set_output_delay {*}$obs -min 0 [get_ports {scan_out[22]}]
-set_output_delay {*}$apb -max 0 [get_ports {scan_out[23]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
+
+# The scan_en registers sample the constant scan_en, so their QN is 1 in func and every
+# gate holds its scan_out low, at the top and inside each lane; the lanes' timing views
+# carry no such constant, so it is set on their scan_out pins too. The scan flow adds
+# the registers, so in a netlist before scan these match nothing and are skipped.
+set enable_held [get_pins -quiet scan_enable_register_*/QN]
+if {[llength $enable_held]} {
+  set_case_analysis 1 $enable_held
+  set_case_analysis 0 [get_pins u_lane_*/scan_out*]
+}
 
 # RESETS
 # The reset ports are asserted at any time. They reach only the asynchronous clears of

@@ -44,11 +44,11 @@ lib = { slow = "build/iqc_lane/iqc_lane_ss.lib", fast = "build/iqc_lane/iqc_lane
 
 # PORT BUDGETS
 # In the functional mode the scan outputs are held low by their gates and nothing samples
-# them, so they take the whole cycle.
+# them; they take the budget of the DAC outputs, or of APB for the pclk chain.
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.375]
 
 # SCAN
 [[inserted]]
