@@ -6,7 +6,8 @@ the lanes' mean sink arrival, and every sink lies within 20 ps of it, so the rec
 no offset over 20 ps.
 
 Arrivals from the clk_dsp port at SS, after extraction, from the top's clock report of
-the routed top (run 05) and ``make measure-top``:
+the routed top (run 05, layouts of commit ``c091b7f``); ``make measure-top`` on the
+layouts of commit ``14e099a`` gives a latest sink of 445.9 ps and all sinks within 23.9 ps:
 
 ================================ ==================== ==============================
 sinks                            arrival              from the lanes' mean sink
@@ -22,8 +23,8 @@ The plan allowed window and tap-bus launch registers 0 to 30 ps after the lane i
 registers, and DAC registers 0 to 30 ps before the lane output registers, to ease
 boundary hold. Neither was needed: the boundary paths meet hold at FF by repair within
 the hold-buffer budget (5.7% of cell area at the top, 3.6% in the lane), and flat timing
-across the hierarchy gives +8.1 ps of hold and +12.1 ps of setup between registers
-(``make measure-flat``, excerpt in ``runs/flat/timing_summary.rpt``).
+across the hierarchy gives +7.6 ps of hold and +1.3 ps of setup between registers
+(``make measure-flat`` on the layouts of commit ``14e099a``).
 
 An early SRAM clock (R9) was not adopted: no SRAM read path misses setup with the SRAM
 clock pins on the register tree.

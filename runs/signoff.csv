@@ -1,5 +1,5 @@
 name,figure,value
-iqc_lane,bench_cycles,13968
+iqc_lane,bench_cycles,110435
 iqc_lane,bench_latency_cycles,9
 iqc_lane,bench_samples_per_cycle,8
 iqc_lane,cell_area_um2,1774.39

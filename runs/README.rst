@@ -1,0 +1,36 @@
+Runs
+====
+
+One row for each run that was kept or that decided something. Setup is the worst slack at
+SS in the functional mode and hold the worst at FF over both modes, from the flow's timer
+unless the stage is a sign-off. Area is the standard-cell area without taps and fill.
+Each record below the table gives the paths, the diagnosis and the fix.
+
+=== ===== ======================== ======== ======== ======= ======== === ======== =====================
+run level stage reached            setup    TNS      hold    overflow DRC area um2 record
+=== ===== ======================== ======== ======== ======= ======== === ======== =====================
+01  lane  synthesis, TAPS 4 to 6   -18.4 ps                                        ``01_lane_taps.rst``
+02a lane  placement                -28.4 ps 474 ends                               ``02_lane_place.rst``
+02b lane  placement                +75.8 ps 0                             1,706    ``02_lane_place.rst``
+03a lane  routed, partial sign-off +10.2 ps 0        +7.5 ps 0        0   1,774    ``03_lane_route.rst``
+03b lane  whole sign-off           +10.2 ps 0        +7.5 ps 0        0   1,774    ``03_lane_route.rst``
+04a top   placement, no repair     -678 ps                                         ``04_top_place.rst``
+04b top   placement                +29.9 ps 0                             5,923    ``04_top_place.rst``
+05a top   routed, flow timer       +12.1 ps 0        +8.1 ps 0        0   6,796    ``05_top_route.rst``
+05b top   routed, partial sign-off +17.0 ps 0        +8.2 ps 0        0            ``05_top_route.rst``
+05c top   whole sign-off           -4.3 ps  -5.6 ps          0                     ``07_signoff.rst``
+=== ===== ======================== ======== ======== ======= ======== === ======== =====================
+
+The layout pictures are in ``pictures/``: the routed lane, and the top placed and routed.
+``flat/timing_summary.rpt`` is the excerpt of flat timing across the hierarchy, and
+``schedule.rst`` the skew schedule record. ``signoff.csv`` holds the figures that the
+sign-off command records and compares.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``4752b7d`` (the lanes instantiated without a parameter
+override), after the first whole sign-off of the lane and the routed top called for no
+further RTL change. Coverage at freeze is 99.2% of lines and 98.6% of branches. Since
+then only the testbench, the constraints and the flow have changed; an RTL change now
+needs a reason from a report, a review or a failing test.
