@@ -16,8 +16,11 @@ source flow/common/checks.tcl
 detailed_route -check_only -output_drc $::env(RESULTS)/8_final_drc.rpt
 check_antennas -report_file $::env(RESULTS)/8_final_antennas.rpt
 
-# FINAL DATABASE
-# Written without extraction, which would drop the router's patches.
+# FILLED DATABASE
+# Written ahead of extraction, which would drop the router's patches.
 write_db $::env(RESULTS)/8_final.odb
-write_def $::env(RESULTS)/final.def
-write_verilog $::env(RESULTS)/final.v
+
+# PARASITICS
+# The timing ECO reads these wires in place of estimates.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $::env(RESULTS)/8_final.spef

@@ -1,4 +1,4 @@
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final top-gds top-picture clean-top
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final top-eco top-gds top-picture clean-top
 
 # TOP FILES
 # The lanes are read as their abstract and timing view, so the top leaves their RTL out
@@ -82,8 +82,14 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 $(TOP)/8_final.sha: $(TOP)/7_route.odb FORCE
 	@scripts/stamp.sh $@ $(TOP)/7_route.sha flow/top/8_final.tcl flow/common/checks.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
 
-$(TOP)/8_final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/8_final.sha
-	$(call stage,$(ROUTER_RUN) flow/top/8_final.tcl,top fill and final database,$(TOP)/8_final.log)
+$(TOP)/8_final.odb $(TOP)/8_final.spef &: $(TOP)/8_final.sha
+	$(call stage,$(ROUTER_RUN) flow/top/8_final.tcl,top fill and extraction,$(TOP)/8_final.log)
+
+$(TOP)/9_eco.sha: $(TOP)/8_final.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/8_final.sha flow/top/9_eco.tcl flow/common/checks.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+
+$(TOP)/9_eco.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/9_eco.sha
+	$(call stage,$(ROUTER_RUN) flow/top/9_eco.tcl,top timing ECO and final database,$(TOP)/9_eco.log)
 
 # The kit has no layout for the SRAM models, so their cells stay empty in the GDS.
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE_LEF) flow/common/merge_gds.sh
@@ -107,6 +113,7 @@ top-cts: $(TOP)/6_cts.odb
 top-global-route: $(TOP)/7_1_global_route.odb
 top-route: $(TOP)/7_route.odb
 top-final: $(TOP)/8_final.odb
+top-eco: $(TOP)/9_eco.odb
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/place.png $(TOP)/route.png
 top: top-gds top-picture

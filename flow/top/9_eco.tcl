@@ -1,0 +1,92 @@
+source flow/common/liberty.tcl
+source flow/top/lane_views.tcl
+source flow/top/fast_views.tcl
+read_db $::env(RESULTS)/8_final.odb
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+define_scene func_ff -mode func -liberty $fast_libs
+define_scene shift_ff -mode shift -liberty $shift_fast_libs
+set_mode func
+set_routing_layers -signal M2-M7 -clock M6-M7
+read_spef $::env(RESULTS)/8_final.spef
+
+# CELLS BEFORE
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# SETUP REPAIR
+# Sign-off's extraction reads a few ps slower than ours on the same wires, so setup at SS
+# is repaired to a margin of 12 ps. Only sizes, thresholds and buffers change, and no cell
+# is moved for timing. Smaller cells are barred, since the repair would otherwise shrink
+# hold buffers on the synchronizer paths.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 12 -sequence size,vt_swap,buffer -skip_size_down -skip_last_gasp
+
+# LEGALIZE
+# Unchanged cells are locked, so only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# REROUTE
+# Each net on a changed cell loses its wires, and the router lays them again.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(RESULTS)/9_eco_route_drc.rpt -verbose 1
+if {[detailed_route_num_drvs] > 0} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(RESULTS)/9_eco_route_drc.rpt -verbose 1
+}
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# CHECKS
+source flow/common/checks.tcl
+detailed_route -check_only -output_drc $::env(RESULTS)/9_eco_drc.rpt
+check_antennas -report_file $::env(RESULTS)/9_eco_antennas.rpt
+
+# FINAL DATABASE
+# Written ahead of extraction, which would drop the router's patches.
+write_db $::env(RESULTS)/9_eco.odb
+write_def $::env(RESULTS)/final.def
+write_verilog $::env(RESULTS)/final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set stage 9_eco
+source flow/common/stage_reports.tcl
