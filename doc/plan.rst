@@ -113,8 +113,8 @@ region               contents
 ==================== ==================================================================
 north strip          input, vector, history and window registers, ``smp_*`` pins
 south strip          DAC output registers, capture write bus running west, ``dac_data`` pins
-west block           loopback input registers and capture, DAC-input capture, engine
-east block           APB, bridge, registers, tap banks, loader, clock muxes, reset synchronizers
+west block           loopback input registers and capture, clk_obs reset synchronizer, DAC-input capture, engine
+east block           APB, bridge, registers, tap banks, loader, clock muxes, clk_dsp and pclk reset synchronizers
 channels             repeaters and clock buffers only
 ==================== ==================================================================
 

@@ -20,7 +20,7 @@ set unit_regions {
   u_clock_mux_obs east
   u_clock_mux_apb east
   u_reset_sync_dsp east
-  u_reset_sync_obs east
+  u_reset_sync_obs west
   u_reset_sync_apb east
 }
 set block [ord::get_db_block]
