@@ -18,15 +18,15 @@ From the flow's clock report after extraction at SS, from the clk_dsp port::
     SRAM clock pins 423 to 436 ps
     clk_obs 321 to 332 ps (limit 350), pclk 135 to 138 ps
 
-=================== ======================== ==================== ========= ==========
-stage               setup SS func / shift     hold FF func / shift cells     overflow
-=================== ======================== ==================== ========= ==========
-placement           +29.9 / +3296 ps                             42,018
-clock tree          +1.1 / +3054 ps           +8.6 / +8.1 ps       45,792
-global route        +5.5 / +2751 ps           +8.9 / +8.9 ps       50,030    0
-detailed route      +12.1 / +2778 ps          +8.1 / +8.1 ps       50,030    DRC 0
-partial sign-off    +17.0 ps                  +8.2 ps
-=================== ======================== ==================== ========= ==========
+================ ===================== ==================== ====== ========
+stage            setup SS func / shift hold FF func / shift cells  overflow
+================ ===================== ==================== ====== ========
+placement        +29.9 / +3296 ps                           42,018
+clock tree       +1.1 / +3054 ps       +8.6 / +8.1 ps       45,792
+global route     +5.5 / +2751 ps       +8.9 / +8.9 ps       50,030 0
+detailed route   +12.1 / +2778 ps      +8.1 / +8.1 ps       50,030 0, DRC 0
+partial sign-off +17.0 ps              +8.2 ps
+================ ===================== ==================== ====== ========
 
 Two partial sign-off runs on earlier layouts failed hold by 2.2 and 10.6 ps on clk_obs to
 clk_dsp synchronizer first stages in the shift mode, and by 1.2 ps from lane 7 to the DAC

@@ -37,7 +37,13 @@ router DRC                                        0                 0
 With the hold margins of the clock stage applied, hold at FF stayed within 0.03 ps of
 its earlier value at every synchronizer first stage.
 
-Sign-off was not run on the ECO layout, since the whole run of the earlier layout was
-still in its DRC. Slack at sign-off, equivalence, LVS, DRC and the frozen placement are
-therefore unchecked for this change. The flow's figures come from a copy of the top's
-build, not from build/iqc_top.
+The top was then rebuilt from commit ``8745d88`` (the scan-output constraints of the
+whole run's follow-up, the clk_obs reset synchronizer held in the west block, and this
+stage), and a partial sign-off (slack and electrical) of that layout passed::
+
+    setup_slack_func_SS_ns  0.020713      hold_slack_func_FF_ns   0.007569
+    setup_slack_shift_SS_ns 3.28613       hold_slack_shift_FF_ns  0.003419
+    electrical  13 of 13 items passed
+
+Equivalence, LVS, DRC and IR drop of the ECO layout were not run; the whole run has not
+been repeated.

@@ -6,9 +6,9 @@ SS in the functional mode and hold the worst at FF over both modes, from the flo
 unless the stage is a sign-off. Area is the standard-cell area without taps and fill.
 Each record below the table gives the paths, the diagnosis and the fix.
 
-=== ===== ======================== ======== ======== ======= ======== === ======== =====================
+=== ===== ======================== ======== ======== ======= ======== === ======== ======================
 run level stage reached            setup    TNS      hold    overflow DRC area um2 record
-=== ===== ======================== ======== ======== ======= ======== === ======== =====================
+=== ===== ======================== ======== ======== ======= ======== === ======== ======================
 01  lane  synthesis, TAPS 4 to 6   -18.4 ps                                        ``01_lane_taps.rst``
 02a lane  placement                -28.4 ps 474 ends                               ``02_lane_place.rst``
 02b lane  placement                +75.8 ps 0                             1,706    ``02_lane_place.rst``
@@ -18,8 +18,10 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 04b top   placement                +29.9 ps 0                             5,923    ``04_top_place.rst``
 05a top   routed, flow timer       +12.1 ps 0        +8.1 ps 0        0   6,796    ``05_top_route.rst``
 05b top   routed, partial sign-off +17.0 ps 0        +8.2 ps 0        0            ``05_top_route.rst``
-05c top   whole sign-off           -4.3 ps  -5.6 ps          0                     ``07_signoff.rst``
-=== ===== ======================== ======== ======== ======= ======== === ======== =====================
+05c top   whole sign-off           -4.3 ps  -5.6 ps  +8.5 ps 0        0   6,891    ``07_top_signoff.rst``
+06  top   ECO, flow timer          +17.1 ps 0        +7.1 ps 0        0            ``06_top_eco.rst``
+06b top   ECO, partial sign-off    +20.7 ps 0        +3.4 ps 0        0            ``06_top_eco.rst``
+=== ===== ======================== ======== ======== ======= ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane, and the top placed and routed.
 ``flat/timing_summary.rpt`` is the excerpt of flat timing across the hierarchy, and

@@ -9,15 +9,15 @@ Arrivals from the clk_dsp port at SS, after extraction, from the top's clock rep
 the routed top (run 05, layouts of commit ``c091b7f``); ``make measure-top`` on the
 layouts of commit ``14e099a`` gives a latest sink of 445.9 ps and all sinks within 23.9 ps:
 
-================================ ==================== ==============================
-sinks                            arrival              from the lanes' mean sink
-================================ ==================== ==============================
-lane clock pins (eight)          272.0 to 273.1 ps    (pins, not sinks)
-lane sinks (from the lane views) mean 437.4 ps        0
-top registers (6,300)            +1.2 to +19.3 ps from the lanes' mean
-SRAM clock pins (11)             423 to 436 ps        -14 to -1 ps
+================================ ======================================== =========================
+sinks                            arrival                                  from the lanes' mean sink
+================================ ======================================== =========================
+lane clock pins (eight)          272.0 to 273.1 ps                        pins, not sinks
+lane sinks (from the lane views) mean 437.4 ps                            0
+top registers (6,300)                                                     +1.2 to +19.3 ps
+SRAM clock pins (11)             423 to 436 ps                            -14 to -1 ps
 all clk_dsp sinks                within 32.5 ps of each other (limit 100)
-================================ ==================== ==============================
+================================ ======================================== =========================
 
 The plan allowed window and tap-bus launch registers 0 to 30 ps after the lane input
 registers, and DAC registers 0 to 30 ps before the lane output registers, to ease
