@@ -34,9 +34,19 @@ registers, not from the clock port. At the clock port, the DAC output would leav
 500 ps after the root edge, which a 375 ps output budget cannot absorb. The DAC and the
 up-converter must therefore be clocked in step with the block's port registers: their
 clock edge must arrive at the same time as the mean arrival at the DAC output registers
-and at the sample input registers. The arrivals at SS and FF are recorded with each
-routed run in ``runs/`` and must be matched within the uncertainty of the budgets (28 ps
-at SS).
+and at the sample input registers, within the uncertainty of the budgets (28 ps at SS).
+The whole sign-off of the routed top (run 05c, layout of commit ``14e099a``) gives these
+mean arrivals at the top's registers, from the clock ports:
+
+========= ======= =======
+clock     SS      FF
+========= ======= =======
+clk_dsp   406 ps  256 ps
+clk_obs   314 ps  204 ps
+pclk      125 ps  70 ps
+========= ======= =======
+
+They change with each layout, so the chip team must take them from the hand-off run.
 
 Clocks and resets
 -----------------
