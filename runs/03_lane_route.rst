@@ -31,3 +31,14 @@ the reset of the active tap set and in Booth digit selects that the bench's coef
 never reach in lane 0), and ``record`` (no recorded row yet). The thin setup margin is on
 the lane inputs, which carry about three hold buffers each for the shift mode, whose
 minimum input delay is zero.
+
+After the workload run of the bench gained Booth-digit sets and a clk_dsp reset under
+full-scale traffic, the lane's whole run was repeated (03c) on the same layout. Every
+check that applies passed, mutants with 30 of 30 and 20 of 20, and the verdict line read
+FAIL only for the pending row of the mutants miss, which no longer had a miss under it::
+
+    FAIL  mutants      2 of 3 items passed, 735 s
+            fail pending/*: nothing fails under the pending row iqc_lane:mutants: remove the row
+    SIGNOFF FAIL iqc_lane (not signed off): 25 passed; failed: mutants
+
+The row is removed; a further run is needed to print the verdict.

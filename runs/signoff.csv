@@ -9,7 +9,7 @@ iqc_lane,excepted_endpoints,0
 iqc_lane,exceptions,1
 iqc_lane,hold_slack_ns,0.007541
 iqc_lane,period_ns,0.941176
-iqc_lane,power_mw,2.89838
+iqc_lane,power_mw,5.97237
 iqc_lane,setup_slack_ns,0.010165
 iqc_lane,synth_cells,9769
 iqc_lane,timed_endpoints,9203
