@@ -92,7 +92,9 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
 # the registers, so in a netlist before scan these match nothing and are skipped.
 set enable_held [get_pins -quiet scan_enable_register_*/QN]
 if {[llength $enable_held]} {
+  # scan_en registers hold QN at 1 in func, since scan_en is held at 0
   set_case_analysis 1 $enable_held
+  # lane scan outputs are gated low in func by the lane's own scan_en register
   set_case_analysis 0 [get_pins u_lane_*/scan_out*]
 }
 
