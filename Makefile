@@ -16,7 +16,8 @@ LANE := build/iqc_lane
 LANE_RTL := $(sort $(wildcard rtl/iqc_lane*.sv)) rtl/iqc_clock_gate.sv
 LANE_SDC := constraints/iqc_lane.sdc constraints/iqc_lane_shift.sdc
 COMMON := tools/hooks.tcl flow/common/liberty.tcl flow/common/lef.tcl flow/common/timing.tcl flow/common/dont_use.tcl
-ROUTED := flow/common/fast.tcl flow/common/corners.tcl flow/common/hold_cells.tcl flow/common/stage_reports.tcl
+ROUTED := flow/common/fast.tcl flow/common/corners.tcl flow/common/hold_cells.tcl flow/common/stage_reports.tcl \
+  flow/common/session.tcl flow/lane/session.tcl flow/common/global_route_end.tcl
 
 export FUNC_SDC SHIFT_SDC DESIGN RESULTS MACROS
 $(LANE)/%: DESIGN := iqc_lane
@@ -91,7 +92,7 @@ $(LANE)/7_route.odb: $(LANE)/7_route.sha
 	$(call stage,$(ROUTER_RUN) flow/lane/7_route.tcl,detailed route,$(LANE)/7_route.log)
 
 $(LANE)/8_final.sha: $(LANE)/7_route.odb FORCE
-	@scripts/stamp.sh $@ $(LANE)/7_route.sha flow/lane/8_final.tcl flow/common/checks.tcl $(COMMON) $(LANE_SDC)
+	@scripts/stamp.sh $@ $(LANE)/7_route.sha flow/lane/8_final.tcl flow/common/fill.tcl flow/common/checks.tcl $(COMMON) $(LANE_SDC)
 
 $(LANE)/8_final.odb $(LANE)/final.def $(LANE)/final.v &: $(LANE)/8_final.sha
 	$(call stage,$(ROUTER_RUN) flow/lane/8_final.tcl,fill and final database,$(LANE)/8_final.log)

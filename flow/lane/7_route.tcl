@@ -1,12 +1,5 @@
-source flow/common/liberty.tcl
-source flow/common/fast.tcl
-read_db $::env(RESULTS)/7_1_global_route.odb
-set ::clock_tree_built 1
-source flow/common/timing.tcl
-define_scene func_ff -mode func -liberty $fast_libs
-define_scene shift_ff -mode shift -liberty $fast_libs
-set_mode func
-set_routing_layers -signal M2-M6 -clock M4-M6
+set input 7_1_global_route
+source flow/lane/session.tcl
 
 # DETAILED ROUTE
 # The M6 blockages over the top's tracks stand in the database, so the lane's wires keep

@@ -3,17 +3,7 @@ read_db $::env(RESULTS)/7_route.odb
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 
-# FILL
-# Filler cells alone: decaps placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement
-
-# CHECKS
-# Every supply pin, fill included, must sit on its net, and the route must stay clean.
-source flow/common/checks.tcl
-drt::check_drc -output_file $::env(RESULTS)/8_final_drc.rpt
-check_antennas -report_file $::env(RESULTS)/8_final_antennas.rpt
+source flow/common/fill.tcl
 
 # FINAL DATABASE
 # Written without extraction, which would drop the router's patches.

@@ -1,13 +1,5 @@
-source flow/common/liberty.tcl
-source flow/top/lane_views.tcl
-source flow/top/fast_views.tcl
-read_db $::env(RESULTS)/6_cts.odb
-set ::clock_tree_built 1
-source flow/common/timing.tcl
-define_scene func_ff -mode func -liberty $fast_libs
-define_scene shift_ff -mode shift -liberty $shift_fast_libs
-set_mode func
-set_routing_layers -signal M2-M7 -clock M6-M7
+set input 6_cts
+source flow/top/session.tcl
 set_wire_rc -clock -layers {M6 M7}
 source flow/common/hold_cells.tcl
 
@@ -34,18 +26,7 @@ set_mode func
 # Only the cells that repair names holdN count as hold cells, those of design repair
 # included.
 puts "hold cells: [mark_hold_cells [concat $before [lsearch -all -inline -regexp -not [instance_names] {^hold[0-9]+$}]]] added"
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_1_congestion.rpt
-
-# ANTENNAS
-repair_antennas -jumper_only
-check_antennas -report_file $::env(RESULTS)/7_1_antennas.rpt
-
-# REPORTS
-estimate_parasitics -global_routing
-set stage 7_1_global_route
-source flow/common/stage_reports.tcl
+source flow/common/global_route_end.tcl
 source flow/top/clock_report.tcl
 write_db $::env(RESULTS)/7_1_global_route.odb
 write_guides $::env(RESULTS)/7_1_global_route.guide

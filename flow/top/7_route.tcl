@@ -1,13 +1,5 @@
-source flow/common/liberty.tcl
-source flow/top/lane_views.tcl
-source flow/top/fast_views.tcl
-read_db $::env(RESULTS)/7_1_global_route.odb
-set ::clock_tree_built 1
-source flow/common/timing.tcl
-define_scene func_ff -mode func -liberty $fast_libs
-define_scene shift_ff -mode shift -liberty $shift_fast_libs
-set_mode func
-set_routing_layers -signal M2-M7 -clock M6-M7
+set input 7_1_global_route
+source flow/top/session.tcl
 
 # DETAILED ROUTE
 # M8 and M9 carry the supply alone, so signals stop at M7. The router may end its first

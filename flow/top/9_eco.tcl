@@ -1,13 +1,5 @@
-source flow/common/liberty.tcl
-source flow/top/lane_views.tcl
-source flow/top/fast_views.tcl
-read_db $::env(RESULTS)/8_final.odb
-set ::clock_tree_built 1
-source flow/common/timing.tcl
-define_scene func_ff -mode func -liberty $fast_libs
-define_scene shift_ff -mode shift -liberty $shift_fast_libs
-set_mode func
-set_routing_layers -signal M2-M7 -clock M6-M7
+set input 8_final
+source flow/top/session.tcl
 read_spef $::env(RESULTS)/8_final.spef
 
 # CELLS BEFORE

@@ -15,7 +15,7 @@ LANE_FAST_LIB := $(LANE)/iqc_lane_ff.lib
 LANE_SHIFT_FAST_LIB := $(LANE)/iqc_lane_shift_ff.lib
 TOP_ROUTED := $(LANE_FAST_LIB) $(LANE_SHIFT_FAST_LIB) flow/top/fast_views.tcl flow/common/fast.tcl \
   flow/common/corners.tcl flow/common/hold_cells.tcl flow/common/port_buffers.tcl flow/common/stage_reports.tcl \
-  flow/top/clock_report.tcl flow/top/hold_margins.tcl
+  flow/top/clock_report.tcl flow/top/hold_margins.tcl flow/common/session.tcl flow/top/session.tcl flow/common/global_route_end.tcl
 
 export LANE_LEF LANE_LIB LANE_SHIFT_LIB LANE_FAST_LIB LANE_SHIFT_FAST_LIB
 $(TOP)/%: DESIGN := iqc_top
@@ -80,7 +80,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 	$(call stage,$(ROUTER_RUN) flow/top/7_route.tcl,top detailed route,$(TOP)/7_route.log)
 
 $(TOP)/8_final.sha: $(TOP)/7_route.odb FORCE
-	@scripts/stamp.sh $@ $(TOP)/7_route.sha flow/top/8_final.tcl flow/common/checks.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+	@scripts/stamp.sh $@ $(TOP)/7_route.sha flow/top/8_final.tcl flow/common/fill.tcl flow/common/checks.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
 
 $(TOP)/8_final.odb $(TOP)/8_final.spef &: $(TOP)/8_final.sha
 	$(call stage,$(ROUTER_RUN) flow/top/8_final.tcl,top fill and extraction,$(TOP)/8_final.log)
