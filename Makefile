@@ -150,21 +150,30 @@ $(LANE)/equivalence.pass: $(LANE)/equivalence.sha
 lane-equivalence: $(LANE)/equivalence.pass
 
 # SCAN FLUSH
-# A random pattern through both chains of the routed netlist, in the four-state simulator
-# with the kit's cell models.
-lane-scan-flush: $(LANE)/final.v
-	tests/scan/prepare.sh $(LANE)/final.v $(LANE)/scan_flush
-	$(call SIM_RUN,scan_flush_tb,$(LANE)/scan_flush/files.f) +flops=$$(cat $(LANE)/scan_flush/flops) \
-	  > $(LANE)/scan_flush.log 2>&1 || { tail -20 $(LANE)/scan_flush.log; exit 1; }
-	grep '^scan flush' $(LANE)/scan_flush.log
+# A random pattern through every chain of a routed netlist, in the four-state simulator
+# with the kit's cell models. The first netlist is the one under test, and the files after
+# it supply the modules that it instantiates. The testbench NAME.sv holds the module
+# scan_NAME. Given a chain, the flush runs on a copy with one link of that chain tied low,
+# and it must fail on that chain alone.
+# $(call scan_flush,FOLDER,TESTBENCH,NETLISTS[,CHAIN])
+define scan_flush
+	@mkdir -p $(1)
+	$(if $(4),python3 tests/cases/scan_fault/break_chain.py --chain $(4) $(firstword $(3)) $(1)/broken.v)
+	tests/scan/prepare.sh $(1) $(2) $(if $(4),$(1)/broken.v $(wordlist 2,$(words $(3)),$(3)),$(3))
+	status=0; \
+	$(call SIM_RUN,scan_$(basename $(notdir $(2))),$(1)/files.f) +flops=$$(cat $(1)/flops) > $(1)/flush.log 2>&1 || status=$$?; \
+	grep 'scan flush' $(1)/flush.log || tail -20 $(1)/flush.log; \
+	$(if $(4),failed=$$(grep -oE 'chain [0-9]+ gives back' $(1)/flush.log | sort -u || true); \
+	  if [ $$status -eq 0 ] || [ "$$failed" != "chain $(4) gives back" ]; then \
+	    echo "$@: the flush did not fail on chain $(4) alone"; exit 1; fi,\
+	  [ $$status -eq 0 ] && grep -q '^scan flush: PASS' $(1)/flush.log)
+endef
 
-# The flush must fail on a copy with one chain link tied low.
+lane-scan-flush: $(LANE)/final.v
+	$(call scan_flush,$(LANE)/scan_flush,tests/scan/flush_tb.sv,$(LANE)/final.v)
+
 lane-scan-flush-fault: $(LANE)/final.v
-	python3 tests/cases/scan_fault/break_chain.py $(LANE)/final.v $(LANE)/scan_broken.v
-	tests/scan/prepare.sh $(LANE)/scan_broken.v $(LANE)/scan_broken
-	if $(call SIM_RUN,scan_flush_tb,$(LANE)/scan_broken/files.f) +flops=$$(cat $(LANE)/scan_broken/flops) \
-	  > $(LANE)/scan_broken.log 2>&1; then echo "lane-scan-flush-fault: the flush passed a broken chain"; exit 1; fi
-	grep 'scan flush' $(LANE)/scan_broken.log
+	$(call scan_flush,$(LANE)/scan_fault,tests/scan/flush_tb.sv,$(LANE)/final.v,1)
 
 # EARLY SIGN-OFF
 # Constraints and taps of each level, before routing.
@@ -213,7 +222,7 @@ signoff: lane top
 	failed=0; \
 	signoff run signoff/iqc_lane.toml -j 4 || failed=1; \
 	signoff run signoff/iqc_top.toml -j 4 || failed=1; \
-	for check in measure-lane measure-top measure-flat xprop lane-scan-flush; do \
+	for check in measure-lane measure-top measure-flat xprop lane-scan-flush top-scan-flush; do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
 	exit $$failed

@@ -120,3 +120,16 @@ top: top-gds top-picture
 
 clean-top:
 	rm -rf $(TOP)
+
+# SCAN FLUSH
+# TOP_NETLIST can name another routed top netlist, which is flushed with the lane's.
+.PHONY: top-scan-flush top-scan-flush-fault
+TOP_NETLIST ?= $(TOP)/final.v
+TOP_SCAN := build/scan_top
+TOP_SCAN_FILES := $(TOP_NETLIST) $(LANE)/final.v $(sort $(wildcard sim/*.sv))
+
+top-scan-flush: $(TOP_NETLIST) $(LANE)/final.v
+	$(call scan_flush,$(TOP_SCAN)/flush,tests/scan/top_flush_tb.sv,$(TOP_SCAN_FILES))
+
+top-scan-flush-fault: $(TOP_NETLIST) $(LANE)/final.v
+	$(call scan_flush,$(TOP_SCAN)/fault,tests/scan/top_flush_tb.sv,$(TOP_SCAN_FILES),20)

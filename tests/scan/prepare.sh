@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
 set -euo pipefail
-netlist=$(realpath "$1")
-work=$2
+work=$1
+testbench=$(realpath "$2")
+design=$(realpath "$3")
+shift 3
+parts=()
+for part in "$@"; do
+  parts+=("$(realpath "$part")")
+done
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
-tests=$(dirname "$(realpath "$0")")
 
 # CELL MODELS
 # The kit's models are RVT only, and several files declare the same primitives. Each
@@ -11,7 +16,7 @@ tests=$(dirname "$(realpath "$0")")
 # time. The clock tree has no delay here, and a flop behind more buffers could take its
 # neighbour's new value on the same edge, so the copies give flop and latch outputs
 # 10 ps.
-rm -rf "$work"
+rm -rf "$work/cells"
 mkdir -p "$work/cells"
 awk '/^primitive/ { keep = !($2 in seen); seen[$2] = 1 } keep && /^primitive/,/^endprimitive/ { print }' \
   "$models"/asap7sc7p5t_*_RVT_TT_*.v > "$work/primitives.v"
@@ -23,11 +28,26 @@ for model in "$models"/asap7sc7p5t_*_RVT_TT_*.v "$models"/empty.v; do
   done
 done
 
-# FILE LIST AND FLOP COUNT
+# FILE LIST
 {
   echo "$work/primitives.v"
-  echo "$tests/flush_tb.sv"
-  echo "$netlist"
+  echo "$testbench"
+  printf '%s\n' "$design" "${parts[@]}"
   ls "$work"/cells/*.v
 } > "$work/files.f"
-grep -cE '^\s*SDF[HL]x[0-9]_ASAP7_75t_' "$netlist" > "$work/flops"
+
+# FLOP COUNT
+# The design's own scan flops, and those of each module that another file supplies, once
+# for every instance of it in the design.
+flop='^[[:space:]]*SDF[HL]x[0-9]_ASAP7_75t_'
+flops=$(grep -cE "$flop" "$design" || true)
+for part in "${parts[@]}"; do
+  while read -r module count; do
+    instances=$(grep -cE "^[[:space:]]*$module[[:space:]]" "$design" || true)
+    flops=$((flops + instances * count))
+  done < <(awk -v flop="$flop" '
+    /^[[:space:]]*module[[:space:]]/ { name = $2; sub(/\(.*/, "", name); count[name] = 0 }
+    $0 ~ flop { count[name]++ }
+    END { for (name in count) print name, count[name] }' "$part")
+done
+echo "$flops" > "$work/flops"

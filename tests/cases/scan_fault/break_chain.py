@@ -1,15 +1,51 @@
+import argparse
 import re
 import sys
 
-source, target = sys.argv[1:3]
-text = open(source).read()
+parser = argparse.ArgumentParser()
+parser.add_argument('--chain', type=int, required=True)
+parser.add_argument('source')
+parser.add_argument('target')
+args = parser.parse_args()
+text = open(args.source).read()
 
-# The first flop whose scan input comes from a net, rather than a port, loses it to a
-# constant, as a stitch that dropped one link would leave the chain.
-links = re.finditer(r'(SDF[HL]x\d_ASAP7_75t_\w+\s+\S+\s*\([^;]*?\.SI\()([^()]+)(\))', text)
-match = next((link for link in links if not link.group(2).startswith('scan_in')), None)
-if match is None:
-    sys.exit('break_chain: no chain link found in ' + source)
-text = text[:match.start(2)] + "1'b0" + text[match.end(2):]
-open(target, 'w').write(text)
-print('break_chain: scan input of', match.group(1).split()[1], 'tied low, was', match.group(2))
+# CONNECTIONS
+# Each pin keeps the span of its net in the text, so one link can be rewritten in place.
+instances = {}
+loads = {}
+for statement in re.finditer(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', text, re.M | re.S):
+    cell, name = statement.group(1), statement.group(2)
+    if cell == 'module':
+        continue
+    pins = {}
+    for pin in re.finditer(r'\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)', statement.group(3)):
+        net = pin.group(2)
+        pins[pin.group(1)] = (net, statement.start(3) + pin.start(2), statement.start(3) + pin.end(2))
+        loads.setdefault(net, []).append((cell, name, pin.group(1)))
+    instances[name] = (cell, pins)
+
+
+# A link runs from a net, through buffers and inverters, to the scan input of exactly one
+# flop. The router's repair can pass a link through the inverter that rebuilds a flop's Q.
+def next_flop(net):
+    flops = []
+    nets = [net]
+    while nets:
+        for cell, name, pin in loads.get(nets.pop(), []):
+            if cell.startswith('SDF') and pin == 'SI':
+                flops.append(name)
+            elif cell.startswith(('BUF', 'HB', 'INV')) and pin == 'A':
+                nets.append(instances[name][1]['Y'][0])
+    if len(flops) != 1:
+        sys.exit(f'break_chain: {net} reaches {len(flops)} scan inputs in {args.source}')
+    return flops[0]
+
+
+# BREAK
+# The second flop of the chain loses its scan input to a constant, as a stitch that
+# dropped one link would leave the chain.
+first = next_flop(f'scan_in[{args.chain}]')
+second = next_flop(instances[first][1]['QN'][0])
+net, start, end = instances[second][1]['SI']
+open(args.target, 'w').write(text[:start] + "1'b0" + text[end:])
+print(f'break_chain: chain {args.chain}, scan input of {second} tied low, was {net}')
