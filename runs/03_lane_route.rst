@@ -41,4 +41,14 @@ FAIL only for the pending row of the mutants miss, which no longer had a miss un
             fail pending/*: nothing fails under the pending row iqc_lane:mutants: remove the row
     SIGNOFF FAIL iqc_lane (not signed off): 25 passed; failed: mutants
 
-The row is removed; a further run is needed to print the verdict.
+The row was removed, and a third whole run (03d) at commit ``ca0344f`` printed the
+verdict. The lane's layout at that commit is the one above: rebuilt from its clock tree
+after the flow's stage scripts were reorganized, it gave the same DEF, netlist, LEF and
+timing views. From the run's log::
+
+    PASS  slack        30 of 30 items passed, 232 s
+    PASS  ir           2 of 2 items passed, 417 s
+    PASS  drc          3 of 3 items passed, 649 s
+    PASS  mutants      2 of 2 items passed, 649 s
+    SIGNOFF PASS iqc_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults, record

@@ -15,6 +15,7 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 03a lane  routed, partial sign-off +10.2 ps 0        +7.5 ps 0        0   1,774    ``03_lane_route.rst``
 03b lane  whole sign-off           +10.2 ps 0        +7.5 ps 0        0   1,774    ``03_lane_route.rst``
 03c lane  whole sign-off, again    +10.2 ps 0        +7.5 ps 0        0   1,774    ``03_lane_route.rst``
+03d lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``03_lane_route.rst``
 04a top   placement, no repair     -678 ps                                         ``04_top_place.rst``
 04b top   placement                +29.9 ps 0                             5,923    ``04_top_place.rst``
 05a top   routed, flow timer       +12.1 ps 0        +8.1 ps 0        0   6,796    ``05_top_route.rst``
