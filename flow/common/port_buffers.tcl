@@ -1,7 +1,11 @@
 # PORT BUFFERS
 # Every port that meets logic gets a buffer of its own, since sign-off wants one between
 # each port and any gate. Ports that go straight to flops, buffers or inverters are left
-# as they are, and so are clock ports, whose tree gives them a buffer.
+# as they are, unless the caller names fewer cells in port_free_loads, and so are clock
+# ports, whose tree gives them a buffer.
+if {![info exists port_free_loads]} {
+  set port_free_loads {^(SDF|DFF|BUF|INV)}
+}
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set buffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -12,7 +16,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set side [expr {[$bterm getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}]
   set bare 0
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq $side && ![regexp {^(SDF|DFF|BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm getIoType] eq $side && ![regexp $port_free_loads [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
   }

@@ -4,6 +4,7 @@ read_db $::env(RESULTS)/7_route.odb
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 
+set stage 8_final
 source flow/common/fill.tcl
 
 # FILLED DATABASE

@@ -18,6 +18,13 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 12 -sequence size,vt_swap,buffer -skip_size_down -skip_last_gasp
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port, flops included. Hold repair puts one on most
+# scan inputs, but not on a chain whose first flop needs no delay, so any port that still
+# meets a flop gets a buffer here.
+set port_free_loads {^(BUF|INV|HB)}
+source flow/common/port_buffers.tcl
+
 # LEGALIZE
 # Unchanged cells are locked, so only new and resized cells move.
 set changed {}
@@ -62,15 +69,8 @@ if {[detailed_route_num_drvs] > 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(RESULTS)/9_eco_route_drc.rpt -verbose 1
 }
 
-# FILL
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement
-
-# CHECKS
-source flow/common/checks.tcl
-detailed_route -check_only -output_drc $::env(RESULTS)/9_eco_drc.rpt
-check_antennas -report_file $::env(RESULTS)/9_eco_antennas.rpt
+set stage 9_eco
+source flow/common/fill.tcl
 
 # FINAL DATABASE
 # Written ahead of extraction, which would drop the router's patches.
@@ -80,5 +80,4 @@ write_verilog $::env(RESULTS)/final.v
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set stage 9_eco
 source flow/common/stage_reports.tcl
