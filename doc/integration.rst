@@ -89,8 +89,16 @@ Power
 -----
 
 The static IR drop budget of 2% per rail is split 0.5% in the lane and 1.5% at the top,
-since their drops add. The top grid ends on M9 and is fed at the bumps over the M9
-straps; the chip's bump grid must feed those straps.
+since their drops add. The top grid ends on M9, whose straps, 1.92 um wide every 6.4 um
+for each rail, are the block's supply pins. The top's drop was analysed with the block
+fed from bumps of 16 um on a 25 um by 50 um array centred on the die, VDD and VSS
+alternating along each row and from row to row, each bump's pad joining every M9 strap of
+its rail that it covers over the pad's whole length. A chip whose bumps stand further
+apart, or whose pads touch the straps at fewer points, reads more drop than the figures
+in the run records.
+
+The three loopback SRAMs on the west edge draw about 8 mW each in the analysis, the most
+current for their area on the die, and the worst drop stands in the channel beside them.
 
 Floorplan
 ---------

@@ -138,6 +138,11 @@ Power
 The static IR drop limit of 2% per rail is shared: 0.5% in the lane and 1.5% at the top.
 IR analysis counts 3 mW for each 256 x 64 macro and 2 mW for each 128 x 64 macro.
 
+The top's grid: M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 every 5.4 um across the
+lanes' M6 straps, and M8 and M9 straps of 1.92 um every 6.4 um, which carry supply only.
+Over the SRAMs a grid of their own joins their M4 supply pins with M5 every 1.08 um, M6
+every 2.16 um and M7 every 2.7 um, up to the core's M8.
+
 Test
 ----
 

@@ -205,7 +205,13 @@ clock_tree_bounded 20 50 -clk_nets [list $dsp_root [dict get $roots u_clock_mux_
 report_cts -out_file $::env(RESULTS)/6_cts_tree.rpt
 
 # MEMORY CLOCKS ON THE REGISTER TREE
+# An SRAM's two clock pins stand a row apart, so their leaf buffers were legalized into
+# neighbouring rows that share a rail, and two of them, 51 uW together once repaired to
+# BUFx24, read 1.7 mV more drop than the rows around them. A buffer that would stand within
+# two rows of another memory leaf is put three rows from it, so that no two share a rail.
 set index 0
+set leaf_places {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach {iterm register} $memory_pins {
   set leaf [[lindex [lmap driver [[$register getNet] getITerms] {
     expr {[$driver getIoType] eq "OUTPUT" ? $driver : [continue]}
@@ -216,7 +222,15 @@ foreach {iterm register} $memory_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation {*}[pin_centre $iterm]
+  lassign [pin_centre $iterm] x y
+  foreach place $leaf_places {
+    lassign $place other_x other_y
+    if {abs($x - $other_x) < [[$buffer getMaster] getWidth] && abs($y - $other_y) < 2 * $row_height} {
+      set y [expr {$y < $other_y ? $other_y - 3 * $row_height : $other_y + 3 * $row_height}]
+    }
+  }
+  lappend leaf_places [list $x $y]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr index
 }
