@@ -29,6 +29,9 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 08d top   IR, partial sign-off     +2.0 ps  0        +8.0 ps 0        0            ``08_top_ir.rst``
 08e top   IR, partial sign-off     +19.2 ps 0        +2.0 ps 0        0            ``08_top_ir.rst``
 08f top   IR, partial sign-off     +16.0 ps 0        +6.2 ps 0        0            ``08_top_ir.rst``
+09a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``09_signoff_whole.rst``
+09b top   whole sign-off, record   +16.0 ps 0        +6.2 ps 0        0   6,860    ``09_signoff_whole.rst``
+09c top   whole sign-off, PASS     +16.0 ps 0        +6.2 ps 0        0   6,860    ``09_signoff_whole.rst``
 === ===== ======================== ======== ======== ======= ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane, and the top placed and routed.
