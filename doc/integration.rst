@@ -97,8 +97,9 @@ its rail that it covers over the pad's whole length. A chip whose bumps stand fu
 apart, or whose pads touch the straps at fewer points, reads more drop than the figures
 in the run records.
 
-The three loopback SRAMs on the west edge draw about 8 mW each in the analysis, the most
-current for their area on the die, and the worst drop stands in the channel beside them.
+The three loopback SRAMs on the west edge draw 7.8 mW each in the sign-off's analysis, the
+most current for their area on the die, and the worst drop, 1.15% on VDD and 1.00% on VSS,
+stands at them (sign-off run 09c in the run records).
 
 Floorplan
 ---------
