@@ -47,9 +47,11 @@ moved to clk_memory_leaf_5 at (12.582, 95.31), and a map of the drop in 5 um by 
 tiles showed the whole channel between the loopback and DAC-capture SRAMs (x 10 to 25 um,
 y 40 to 120 um) at 5 to 7 mV, against 3 mV or less everywhere else on the die. A drop
 that is spread over a whole region comes from the wide straps between it and the bumps,
-not from the rails under one cell. Two of the SRAM clock leaf buffers also stood in
-neighbouring rows sharing one VDD rail (``clk_memory_leaf_3`` and ``_4``, ``_7`` and
-``_8``), which reads about 1.7 mV more than the rows around them.
+not from the rails under one cell. On top of it, the worst point itself was a pair of
+SRAM clock leaf buffers in neighbouring rows that share one VDD rail
+(``clk_memory_leaf_5`` and ``_6``, both BUFx24, 51 uW together), 1.7 to 1.8 mV below the rows
+around them; in the placement of 08e, ``_3`` and ``_4`` and ``_7`` and ``_8`` shared a
+rail so.
 
 Two runs were built side by side from 08d. The first (08e) widened the M8 and M9 straps
 from 1.6 to 1.92 um, under the rules' 2 um, so that each rail covers 30% of both layers
