@@ -42,7 +42,7 @@ define_pdn_grid -name lanes -macro -cells iqc_lane -voltage_domains Core -halo 0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
-# The SRAMs' supply pins run across them on M4. Each SRAM draws 3 to 6 mW at one spot,
+# The SRAMs' supply pins run across them on M4. Each SRAM draws 5 to 8 mW at one spot,
 # which the core's straps (one M7 strap of a rail across a bank, and the M5 and M6 straps
 # below it) carried with a drop of up to 21 mV. Over the SRAMs, M5 straps stand every
 # 1.08 um, wider M6 straps every 2.16 um and M7 straps every 2.7 um, and the M7 straps
@@ -78,6 +78,7 @@ set die_height [expr {double([$die dy]) / $dbu}]
 set columns [expr {int($die_width / 25.0)}]
 set rows [expr {int($die_height / 50.0)}]
 set bump 16.0
+set feed_pitch 1.6
 
 set sources [dict create VDD {} VSS {}]
 for {set row 0} {$row < $rows} {incr row} {
@@ -94,8 +95,8 @@ for {set row 0} {$row < $rows} {incr row} {
         if {abs($strap - $x) > $bump / 2 || [$box yMin] > $y * $dbu || [$box yMax] < $y * $dbu} {
           continue
         }
-        for {set point 0} {$point < 10} {incr point} {
-          set feed [expr {$y - $bump / 2 + 0.8 + 1.6 * $point}]
+        for {set point 0} {$point < round($bump / $feed_pitch)} {incr point} {
+          set feed [expr {$y - $bump / 2 + $feed_pitch / 2 + $feed_pitch * $point}]
           dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap $feed]
         }
       }
