@@ -22,3 +22,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 58.932 x 48.547 um, the lane's cells at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2861

@@ -95,3 +95,9 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 403.002 x 161.190 um, the 2.5:1 outline around two rows of four lanes with channels under 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 64960
