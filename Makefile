@@ -234,3 +234,5 @@ FORCE:
 
 -include flow/top/top.mk
 -include scripts/measure.mk
+-include scripts/holdclass.mk
+-include flow/handoff.mk
