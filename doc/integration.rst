@@ -5,26 +5,78 @@ These notes are for the chip team that places ``iqc_top``. Ports and registers a
 *IQC interface*, the function in the *IQC specification*, and the floorplan and clocks in
 the *IQC implementation plan*.
 
-Views
------
+Hand-off set
+------------
 
-``make`` builds every view from the repository. The hand-off set is:
+``make handoff`` writes the set into ``build/handoff`` (``HANDOFF=DIR`` names another
+folder). It works from the released databases as they stand, the top's ECO stage
+(``build/iqc_top/9_eco.odb``) and the lane's final stage (``build/iqc_lane/8_final.odb``),
+and rebuilds neither level, so ``make top`` must have run first. Each session reruns only
+when the content of its inputs changes. The copies are refreshed when they differ.
 
-=================================== =========================================================
-view                                built at
-=================================== =========================================================
-top GDS                             ``build/iqc_top/final.gds``
-top netlist and SPEF                ``build/iqc_top/final.v``, written by the sign-off run
-lane abstract (LEF)                 ``build/iqc_lane/iqc_lane.lef``
-lane timing views (SS, TT, FF)      ``build/iqc_lane/iqc_lane_{ss,tt,ff}.lib``
-constraints, functional mode        ``constraints/iqc_top.sdc``, ``constraints/iqc_lane.sdc``
-constraints, scan shift mode        ``constraints/iqc_top_shift.sdc``, ``constraints/iqc_lane_shift.sdc``
-skew schedule record                ``runs/schedule.rst``
-=================================== =========================================================
+================================= ============================================ =====================================
+file                              content                                      written by
+================================= ============================================ =====================================
+``iqc_top.gds``                   merged GDS of the top, lanes included        ``make top`` (top GDS merge), copied
+``iqc_top.lef``                   abstract of the top                          ``flow/top/handoff_abstract.tcl``
+``iqc_top.v``                     netlist after the timing ECO                 ``make top`` (top ECO stage), copied
+``iqc_top.spef``                  parasitics of the ECO database, every corner ``flow/top/handoff_abstract.tcl``
+``iqc_top_{ss,tt,ff}.lib``        timing model, functional mode                ``flow/top/handoff_views.tcl``
+``iqc_top_shift_{ss,tt,ff}.lib``  timing model, scan shift mode                ``flow/top/handoff_views.tcl``
+``iqc_top_func_{ss,tt,ff}.sdc``   standalone constraints, functional mode      ``flow/top/handoff_sdc.tcl``
+``iqc_top_shift_{ss,tt,ff}.sdc``  standalone constraints, scan shift mode      ``flow/top/handoff_sdc.tcl``
+``iqc_lane.gds``                  merged GDS of the lane                       ``make lane`` (GDS merge), copied
+``iqc_lane.lef``                  abstract of the lane                         ``make lane`` (lane abstract), copied
+``iqc_lane.v``                    netlist of the lane                          ``make lane`` (final stage), copied
+``iqc_lane_{ss,tt,ff}.lib``       lane timing model, functional mode           ``make lane`` (lane views), copied
+``iqc_lane_shift_{ss,tt,ff}.lib`` lane timing model, scan shift mode           ``make lane`` (lane views), copied
+``iqc_lane_{ss,tt,ff}.spef``      parasitics of the lane                       ``make lane`` (lane views), copied
+``schedule.rst``                  skew schedule record                         ``runs/schedule.rst``, copied
+``hold_share.txt``                hold-cell share of each level                ``scripts/hold_share.tcl``
+``MANIFEST``                      size, sha256 and writer of each file         ``make handoff``
+================================= ============================================ =====================================
 
-The SDC files are in ps and fF, as the ASAP7 libraries are. They source the sign-off
-command's helper for port delays (``at_mean_arrival``), which the chip-level flow must
-either provide or replace by the reference pins that it returns.
+The files are in ps and fF, as the ASAP7 libraries are. The lane files are the ones that
+the top was built with.
+
+- ASAP7 has one set of extraction rules, so the top's one SPEF serves SS, TT and FF. The
+  lane's three files come from three extractions of the same database and differ only in
+  the last digit of about 30 values.
+- The committed constraints take their port delays from the sign-off command's procedure
+  ``at_mean_arrival``, which a chip-level timer does not have. We evaluate it on the ECO
+  database with its extracted parasitics, in a session for each mode and corner, and
+  write a copy of the constraints in which each port delay names the reference pin that
+  it returned. The copy also sets every clock propagated, as ``at_mean_arrival`` does on a
+  routed layout. The pin is picked per corner, so the chip team must read the file of
+  the corner that it times.
+- The timing models are written one corner per session, from the standalone constraints
+  without their driving cells, because a model counts the port's driving cell into every
+  arc. The area in each model is the die area. In the functional models ``scan_out`` has no arc,
+  since it is held low in that mode.
+- The lane's timing models give the area of its cells without fill, taps and decaps
+  (1,774.4 um2), not its outline.
+
+On the layouts of commit ``2e17e01``, ``make handoff`` took 83 s into an empty folder and
+gave these hold-cell shares:
+
+========= ======================== ======
+level     hold cells               share
+========= ======================== ======
+iqc_top   5,281 cells, 452.0 um2   6.39%
+iqc_lane  765 cells, 64.9 um2      3.63%
+========= ======================== ======
+
+On the same layouts, the reference pins differ from those of sign-off run 09c at every
+corner, because the sign-off extracts and times the layout with its own tools and many
+registers lie close to the mean. We timed the sign-off's pins by hand in a router session
+of each mode and corner on the ECO database. They lie at most 0.7 ps from the mean
+arrival there, except at SS for ``clk_dsp`` (2.6 ps) and ``scan_clk`` (4.5 ps).
+
+``make check-top-abstract`` checks that the top's LEF, its six timing models and its
+netlist agree on every port bit and its direction, and that the LEF's size and each
+model's area match the die of the ECO database. ``make check-top-abstract-fault`` runs the
+check on a copy of the LEF in which the first input pin is turned into an output, and
+passes only if the check fails on the pins.
 
 Port timing reference
 ---------------------
