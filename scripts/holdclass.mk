@@ -16,6 +16,8 @@ hold-classes:
 	exit $$failed
 
 # BAD INPUT
+measure-fault: hold-classes-fault
+
 # The lane with one hold buffer's output cut off must fail the trace.
 hold-classes-fault:
 	rm -rf $(FAULT)/open_hold; mkdir -p $(FAULT)

@@ -1,7 +1,7 @@
 include tools/measure.mk
 
 .PHONY: measure-lane measure-top measure-flat measure-flat-views measure-fault measure-clock-fault \
-        measure-hold-fault measure-slvt-fault measure-flat-fault xprop xprop-fault
+        measure-hold-fault measure-slvt-fault measure-flat-fault measure-flat-port-fault xprop xprop-fault
 
 # MEASUREMENTS
 # Each script reads the latest stage of its level that exists and builds none. Its log is
@@ -43,9 +43,11 @@ measure-top: measure-flat-views
 	$(call measure,$(MEASURE_TOP),scripts/slvt_share.tcl,iqc_top_slvt) \
 	exit $$failed
 
+# One session a corner, because the port delays count from a register chosen at each.
 measure-flat: measure-flat-views
 	@failed=0; \
-	$(call measure,FLAT=$(FLAT),scripts/flat_timing.tcl,flat_timing) \
+	$(call measure,FLAT=$(FLAT) FLAT_CORNER=SS,scripts/flat_timing.tcl,flat_timing_ss) \
+	$(call measure,FLAT=$(FLAT) FLAT_CORNER=FF,scripts/flat_timing.tcl,flat_timing_ff) \
 	exit $$failed
 
 # BAD INPUTS
@@ -86,9 +88,17 @@ measure-flat-fault: measure-flat-views
 	rm -rf $(FAULT)/cut_spef; mkdir -p $(FAULT)/cut_spef
 	cp $(FLAT)/iqc_top.v $(FLAT)/iqc_top.spef $(FLAT)/iqc_top.source $(FLAT)/iqc_lane.v $(FLAT)/iqc_lane.source $(FAULT)/cut_spef
 	python3 tests/cases/measure/cut_spef.py $(FLAT)/iqc_lane.spef $(FAULT)/cut_spef/iqc_lane.spef
-	$(call expect_failure,FLAT=$(FAULT)/cut_spef,scripts/flat_timing.tcl,flat_timing,FAIL flat: [0-9]+ loaded nets without parasitics)
+	$(call expect_failure,FLAT=$(FAULT)/cut_spef FLAT_CORNER=FF,scripts/flat_timing.tcl,flat_timing,FAIL flat: [0-9]+ loaded nets without parasitics)
 
-measure-fault: measure-clock-fault measure-hold-fault measure-slvt-fault measure-flat-fault
+# The views are linked, since the script only reads them.
+measure-flat-port-fault: measure-flat-views
+	rm -rf $(FAULT)/early_samples; mkdir -p $(FAULT)/early_samples
+	for file in iqc_top.v iqc_top.spef iqc_top.source iqc_lane.v iqc_lane.spef iqc_lane.source; do \
+	  ln -s $(abspath $(FLAT))/$$file $(FAULT)/early_samples/$$file; done
+	python3 tests/cases/measure/early_samples.py constraints/iqc_top.sdc $(FAULT)/early_samples/iqc_top.sdc
+	$(call expect_failure,FLAT=$(FAULT)/early_samples FLAT_CORNER=FF FLAT_FUNC_SDC=$(FAULT)/early_samples/iqc_top.sdc,scripts/flat_timing.tcl,flat_timing_early_samples,FAIL flat timing at FF: setup [0-9.]+ ps \(func_ff\) and hold -[0-9.]+ ps \(func_ff\) with port paths)
+
+measure-fault: measure-clock-fault measure-hold-fault measure-slvt-fault measure-flat-fault measure-flat-port-fault
 
 # FOUR-STATE CHECK
 # The RTL with the memories' models, every data input unknown. The bad input leaves
