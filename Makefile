@@ -235,4 +235,5 @@ FORCE:
 -include flow/top/top.mk
 -include scripts/measure.mk
 -include scripts/holdclass.mk
+-include scripts/record.mk
 -include flow/handoff.mk
