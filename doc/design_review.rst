@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by people who had no part in it, working from the
-requirements and the plan alone, by reading and arithmetic. Each finding below has a
-failing case, and each fix is in the plan and the specification. The last column names
-the testbench run, the flow run or the check that covers it.
+The plan was reviewed twice from the requirements and the plan alone. Each finding below
+has a failing case, and each fix is in the plan and the specification. The last column
+names the testbench run, the flow run or the check that covers it.
 
 First review
 ------------

@@ -122,11 +122,69 @@ The engine sits with both captures because it reads 384 bits a cycle from them, 
 exchanges one 64-bit word at a time with the tap banks. The tap bus runs west over the
 lanes on the M6 tracks that the lanes leave free, with repeaters in the channels.
 
-First sizes, replaced by the trial netlist's counts in the run records: a lane of 24,000
-cells at about 0.13 um2 and 58% fills about 82 x 67 um. The array is then
-4 x 82 + 3 x 12 = 364 um wide and 2 x 67 + 12 = 146 um high. With 25 um strips and 63 um
-side blocks the top is 490 x 196 um, exactly 2.5:1. The east block takes the tap banks in
-two columns, each with its pin edge toward a channel.
+The planned sizes are those of the frozen RTL at TAPS 6, as synthesized for the layouts
+that sign-off 09a and 09b judged (``make signoff`` at commit ``af9cf25``). The lane has
+9,769 cells of 1,527.5 um2, and the top 26,475 standard cells besides its eight lanes and
+eleven SRAMs (26,494 cells with them in its synthesis log). The lane's outline follows
+from its cell area and the top's from the lane's outline, as the floorplan scripts
+(``flow/lane/2_floorplan.tcl`` and ``flow/top/2_floorplan.tcl``) derive them. Results
+marked "log" are read from those scripts' logs in the same builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 24 18
+
+   * - quantity
+     - derivation
+     - value
+     - from
+   * - lane cell area
+     - 9,769 cells at TAPS 6
+     - 1,527.5 um2
+     - lane synthesis log
+   * - lane core
+     - cell area / 0.58, height to width 67:82 (the first estimate's shape)
+     - 56.77 x 46.39 um
+     - lane script
+   * - lane die
+     - core plus 1.08 um on each side
+     - 58.932 x 48.547 um
+     - lane script, log
+   * - lane rows
+     - whole 0.270 um rows and 0.054 um sites inside the core
+     - 171 rows of 1,051 sites, 58.3% full
+     - lane log
+   * - lane pitches
+     - lane plus 12 um, down to the 0.576 x 0.192 um lane grid
+     - 70.848 x 60.480 um, channels 11.916 and 11.933 um
+     - top script
+   * - lane array
+     - three column pitches plus a lane, one row pitch plus a lane
+     - 271.476 x 109.027 um
+     - top script
+   * - side block
+     - two 16.72 um bank columns, two 14.5 um pin channels and 2 um
+     - 64.44 um
+     - top script
+   * - strips
+     - 2.5:1 over the array, both side blocks and the 1.08 um margins, at least 20 um and
+       (3 x 42.0 + 2 x 14.5 - 109.027) / 2 = 22.99 um for the bank column
+     - 24.91 um
+     - top script
+   * - top core height
+     - array plus both strips, up to whole rows
+     - 589 rows, 159.030 um
+     - top script
+   * - top die
+     - core plus 1.08 um on each side, width 2.5 times the height up to whole sites
+     - 403.002 x 161.190 um
+     - top script, log
+
+The top's own cells (3,967 um2 at synthesis) fill about 11% of the 35,421 um2 of core
+that the lanes and SRAMs leave, so the lane array and the SRAM columns set the top's
+outline, not its cell count. Both outlines were fixed at RTL freeze as goals on die area
+in the sign-off limits, 2,861 um2 for the lane and 64,960 um2 for the top. The east block
+takes the tap banks in two columns, each with its pin edge toward a channel.
 
 Lanes route M1 to M6, with every third M6 track kept free for the top by routing
 blockages in the lane flow, and supply straps on M6. The top routes M2 to M7 and uses M8
@@ -181,4 +239,4 @@ Budgets
   each SRAM input (50 ps hold in the macro view) and one for each boundary bit at FF.
 - SLVT at most 32% of cells.
 - Starting utilization of the lane 58%.
-- Cells: lane about 24,000, top about 17,000 without its lanes.
+- Cells: lane 9,769, top 26,475 without its lanes and SRAMs, as synthesized at TAPS 6.

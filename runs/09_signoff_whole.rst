@@ -21,7 +21,42 @@ Lane (09a)
     mutants all: 30 of 30 caught; control: 20 of 20 caught
 
 Its area, slack and wire length equal those recorded from runs 03b to 03d. Its drop reads
-0.25% here against 0.19% in 03b; the cause was not looked into.
+0.25% here against 0.19% in 03b.
+
+The rise comes from the activity of the bench's workload run alone. The report folder of
+03b is gone, so the inputs of the IR check were compared at the two commits, and the check
+was repeated (``signoff run signoff/iqc_lane.toml -j 4 --only ir``) in a scratch checkout
+of ``af9cf25`` on this build's lane netlist and DEF, once with that commit's bench and
+once with the bench of ``14e099a``, the last before commit ``4436859`` lengthened the
+workload run. A lane built in a scratch checkout of ``60c883e``, where 03b was recorded,
+gave the same synthesized netlist and DEF, byte for byte. The lane's RTL, constraints and
+sign-off configuration did not change between the two commits, and both runs' IR scripts
+hold the same feed points (nine M6 pin shapes on each net) and layer resistances. Only the
+instance power that the IR check takes from the power check moved. The power groups below
+were summed by cell kind from each run's ``power/instances.tsv``.
+
+=================== =========================== ===========================
+figure              bench of ``14e099a``        bench of ``af9cf25``
+=================== =========================== ===========================
+workload run        13,968 cycles               110,435 cycles
+power               2.90 mW                     5.97 mW
+combinational cells 0.44 mW                     2.78 mW
+flops               1.75 mW                     2.49 mW
+clock tree          0.71 mW                     0.71 mW
+drop on VDD         0.193% (1.35 mV) at         0.254% (1.78 mV) at
+                    ``clkbuf_leaf_34_clk_dsp``  ``clkbuf_leaf_27_clk_dsp``
+drop on VSS         0.194% (1.36 mV)            0.252% (1.77 mV)
+=================== =========================== ===========================
+
+The older bench gives back the figures of 03b (0.194% and 2.90 mW) under the present
+version of the sign-off command (1.6d), so neither the layout nor that version explains
+the change. The Booth digit sets and the all-ones set of the new workload keep the
+products and the compressor tree switching, and the combinational power rose about
+sixfold. The worst points stay at clock leaf buffers, whose own power did not change, and
+the drop rose by 31% against 106% for the total. The bench that 03b ran was not yet
+committed at ``60c883e`` and was not kept, so the bench of ``14e099a`` stands in for it
+because it gives the same cycle count, power and drop. The version of the sign-off command
+that ran 03b was not recorded.
 
 Top (09b)
 ---------
