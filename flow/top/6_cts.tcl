@@ -154,6 +154,8 @@ set strip_y [expr {([$obs_pin yMin] + [$obs_pin yMax]) / 2}]
 set array_west [tcl::mathfunc::min {*}[lmap iterm $lane_pins { [[$iterm getInst] getBBox] xMin }]]
 set array_east [tcl::mathfunc::max {*}[lmap iterm $lane_pins { [[$iterm getInst] getBBox] xMax }]]
 $obs_mux setLocation [expr {[$obs_pin xMin] - round(4.0 * $dbu)}] $strip_y
+$obs_mux setDoNotTouch 0
+$obs_mux swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} [[$obs_mux getMaster] getName] _ASAP7_75t_SL]]
 lappend tree_cells $obs_mux
 
 set obs_sinks [lmap iterm [$obs_root getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
@@ -173,7 +175,7 @@ lappend tree_nets $obs_root
 set net $obs_root
 for {set index 0} {$index <= $obs_count} {incr index} {
   set x [expr {$obs_start - $index * $obs_length / $obs_count}]
-  set net [clock_buffer clk_obs_trunk_$index $net [list $x $strip_y] BUFx24_ASAP7_75t_L]
+  set net [clock_buffer clk_obs_trunk_$index $net [list $x $strip_y] BUFx24_ASAP7_75t_SL]
 }
 set obs_west $net
 set tree_nets [lrange $tree_nets 0 end-1]
@@ -203,6 +205,34 @@ estimate_parasitics -placement
 clock_tree_bounded 20 50 -clk_nets [list $dsp_root [dict get $roots u_clock_mux_apb] $obs_west] -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 report_cts -out_file $::env(RESULTS)/6_cts_tree.rpt
+
+# CLK_OBS IN SLVT
+# clk_obs crosses the die from its east pin to the loopback block, about 460 um, in eight
+# stages. Its mux, trunk and tree take the SLVT flavour of the same cells, about 7 ps less a
+# stage at SS, and the trunk's nets get the tree's double spacing. Every clk_obs register
+# moves alike, and the port delays count from their mean arrival.
+set obs_tree {}
+set nets [list $obs_west]
+while {[llength $nets]} {
+  set nets [concat {*}[lmap net $nets {
+    lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend obs_tree $inst
+      [$inst findITerm Y] getNet
+    }
+  }]]
+}
+foreach inst $obs_tree {
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+}
+set rule [$obs_west getNonDefaultRule]
+foreach index {0 1 2} {
+  [$block findNet clk_obs_trunk_${index}_net] setNonDefaultRule $rule
+}
+puts "clock: [llength $obs_tree] clk_obs tree buffers in SLVT, trunk nets on [$rule getName]"
 
 # MEMORY CLOCKS ON THE REGISTER TREE
 # An SRAM's two clock pins stand a row apart, so their leaf buffers were legalized into
@@ -239,6 +269,87 @@ foreach {iterm register} $memory_pins {
 # Port delays count from the mean clock arrival once the tree stands, so the constraints
 # are read again.
 set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+estimate_parasitics -placement
+
+# SHIFT CLOCK BALANCE
+# In shift mode scan_clk reaches every domain through its clock mux, and the pclk and
+# clk_obs trees are shallower than that of clk_dsp. Paths between the domains would then
+# take hold buffers worth the difference at FF, which cost about twice as much at SS on
+# the crossings' functional bounds. A chain of buffers on scan_clk ahead of each shallow
+# mux delays that tree in shift mode alone, to the mean arrival of the clk_dsp registers.
+proc shift_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene shift_ff -digits 3 $pin}
+    set at [string first "(scan_clk ^) r " $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock: no scan_clk arrival at [llength $pins] register clock pins"
+  }
+  expr {$total / $count}
+}
+
+set_mode func
+foreach clock {clk_dsp clk_obs pclk} {
+  set pins [all_registers -rise_clock $clock -clock_pins -edge_triggered]
+  set step [expr {max(1, [llength $pins] / 400)}]
+  set balance_pins($clock) {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend balance_pins($clock) [lindex $pins $index]
+  }
+}
+set_mode shift
+foreach clock {clk_dsp clk_obs pclk} {
+  set shift_mean($clock) [shift_arrival $balance_pins($clock)]
+}
+puts [format "clock: shift-mode mean arrivals at FF before balance: clk_dsp %.1f, clk_obs %.1f, pclk %.1f ps" \
+  $shift_mean(clk_dsp) $shift_mean(clk_obs) $shift_mean(pclk)]
+
+# A BUFx4 that drives the next one takes about 17 ps at FF with its wire.
+set scan_net [[[$block findInst u_clock_mux_dsp.u_mux] findITerm A1] getNet]
+foreach {clock mux} {pclk u_clock_mux_apb clk_obs u_clock_mux_obs} {
+  set count [expr {int(round(($shift_mean(clk_dsp) - $shift_mean($clock)) / 17.0))}]
+  if {$count < 1} {
+    continue
+  }
+  set mux_cell [$block findInst $mux.u_mux]
+  set held [$mux_cell isDoNotTouch]
+  $mux_cell setDoNotTouch 0
+  set iterm [$mux_cell findITerm A1]
+  if {[$iterm getNet] ne $scan_net} {
+    error "clock: $mux takes scan_clk from [[$iterm getNet] getName], not from [$scan_net getName]"
+  }
+  set place [pin_centre $iterm]
+  $iterm disconnect
+  set net $scan_net
+  for {set index 0} {$index < $count} {incr index} {
+    set net [clock_buffer scan_clk_${clock}_delay_$index $net $place BUFx4_ASAP7_75t_R]
+  }
+  $iterm connect $net
+  $mux_cell setDoNotTouch $held
+  for {set index 0} {$index < $count} {incr index} {
+    set_dont_touch scan_clk_${clock}_delay_$index
+    set_dont_touch scan_clk_${clock}_delay_${index}_net
+  }
+  set chain($clock) $count
+}
+estimate_parasitics -placement
+foreach clock {clk_dsp clk_obs pclk} {
+  set shift_mean($clock) [shift_arrival $balance_pins($clock)]
+}
+puts [format "clock: shift-mode mean arrivals at FF after %d pclk and %d clk_obs delay buffers: clk_dsp %.1f, clk_obs %.1f, pclk %.1f ps" \
+  [expr {[info exists chain(pclk)] ? $chain(pclk) : 0}] [expr {[info exists chain(clk_obs)] ? $chain(clk_obs) : 0}] \
+  $shift_mean(clk_dsp) $shift_mean(clk_obs) $shift_mean(pclk)]
+set_mode func
+
+# Port delays count from the new arrivals.
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 estimate_parasitics -placement
