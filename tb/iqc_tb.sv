@@ -897,6 +897,12 @@ module iqc_tb;
   //==========================================================================================
   // FIT FROM THE REFERENCE CASE
   //==========================================================================================
+  // Fit done reaches irq this many clk_dsp cycles after the psel of the FIT write when nothing else
+  // runs. The specification gives no fit time, so this is the design's own figure, and the slack is
+  // the pclk cycle by which the two crossings can move it.
+  localparam int FIT_ALONE_CYCLES = 30154;
+  localparam int FIT_ALONE_SLACK = 12;
+
   task automatic run_fit();
     logic [191:0] smp_row [1];
     logic [191:0] d_row [1];
@@ -919,6 +925,9 @@ module iqc_tb;
     int half;
     int word;
     logic [63:0] value;
+    longint accesses_before;
+    longint fit_cycle;
+    longint fit_cycles;
 
     folder = {"tests/cases/", case_name, "/"};
     $readmemh({folder, "smp_row.hex"}, smp_row);
@@ -1047,6 +1056,39 @@ module iqc_tb;
     check_set(fit_set, "after the fit");
     for (int l = 0; l < 8; l++) begin
       for (int t = 0; t < TAPS; t++) bank_model[word_index(fit_set, l, t)] = expected_words[l * TAPS + t];
+    end
+
+    // THE FIT AGAIN WITH NOTHING ELSE RUNNING: FIT DONE ON TIME, SAME LAG
+    if (case_name == "fit2") begin
+      clear_status();
+      write_register(IRQ_EN, 32'h1 << FIT_DONE);
+
+      // clk_obs is held low until fit done. The engine reads both captures on clk_dsp, and the run
+      // is quicker without the second clock.
+      obs_clock.hold = 1'b1;
+      accesses_before = apb.accesses;
+      fork
+        write_register(FIT, (32'h1 << START) | (32'(fit_set) << 16) | 32'(mu_shift[0]));
+        begin
+          wait (apb.accesses != accesses_before);
+          fit_cycle = stream.cycle;
+        end
+      join
+      for (int p = 0; p < 6000 && irq !== 1'b1; p++) wait_pclk(1);
+      fit_cycles = stream.cycle - fit_cycle;
+      obs_clock.hold = 1'b0;
+      $display("fit alone: irq %0d clk_dsp cycles after the FIT write", fit_cycles);
+      if (irq !== 1'b1) begin
+        fail("fit alone: no irq from fit done");
+      end else if (fit_cycles < FIT_ALONE_CYCLES - FIT_ALONE_SLACK || fit_cycles > FIT_ALONE_CYCLES + FIT_ALONE_SLACK) begin
+        fail($sformatf("fit alone: irq %0d clk_dsp cycles after the FIT write, expected %0d", fit_cycles, FIT_ALONE_CYCLES));
+      end
+      write_register(IRQ_EN, 32'h0);
+      read_register(STATUS, data);
+      if (data[FIT_DONE] !== 1'b1 || data[FIT_ERR] !== 1'b0) fail($sformatf("fit alone: STATUS reads %h", data));
+      read_register(LAG, data);
+      if (data !== {26'h0, expected_lag[0][5:0]}) fail($sformatf("fit alone: LAG reads %h, expected %h", data, expected_lag[0][5:0]));
+      clear_status();
     end
 
     // A CAPTURE WITH A GAP IN ITS LAST CYCLE: INVALID, FIT REFUSED, TAPS UNCHANGED
