@@ -217,12 +217,17 @@ ci:
 # SIGN-OFF
 # Every level from its own checkout, outside CI.
 # The lane is judged before the top, whose levels check reads the lane's run. The own
-# checks follow, and every step runs even when an earlier one fails.
+# checks, the hand-off set and the generated records follow, and every step runs even
+# when an earlier one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the figures.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: lane top
 	failed=0; \
-	signoff run signoff/iqc_lane.toml -j 4 || failed=1; \
-	signoff run signoff/iqc_top.toml -j 4 || failed=1; \
-	for check in measure-lane measure-top measure-flat xprop lane-scan-flush top-scan-flush; do \
+	signoff run signoff/iqc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	for check in measure-lane measure-top measure-flat hold-classes xprop lane-scan-flush top-scan-flush \
+	  handoff check-top-abstract schedule-record; do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
 	exit $$failed

@@ -81,24 +81,47 @@ passes only if the check fails on the pins.
 Port timing reference
 ---------------------
 
-Every port delay of the block counts from the mean clock arrival at that interface's port
-registers, not from the clock port. At the clock port, the DAC output would leave about
-500 ps after the root edge, which a 375 ps output budget cannot absorb. The DAC and the
-up-converter must therefore be clocked in step with the block's port registers: their
-clock edge must arrive at the same time as the mean arrival at the DAC output registers
-and at the sample input registers, within the uncertainty of the budgets (28 ps at SS).
-The whole sign-off of the routed top (run 05c, layout of commit ``14e099a``) gives these
-mean arrivals at the top's registers, from the clock ports:
+Every port delay of the block counts from the mean clock arrival at the top's own
+registers of that port's clock, the lanes, SRAMs and clock gates left out, and not from
+the clock port. At the clock port the DAC output would leave about 500 ps after the root
+edge, which a 375 ps output budget cannot absorb. The mean arrivals below, from the
+released layout, are the reference edges of the integration requirements. They change
+with each layout.
 
-========= ======= =======
-clock     SS      FF
-========= ======= =======
-clk_dsp   406 ps  256 ps
-clk_obs   314 ps  204 ps
-pclk      125 ps  70 ps
-========= ======= =======
+.. include:: ../runs/port_arrivals.rst
 
-They change with each layout, so the chip team must take them from the hand-off run.
+Integration requirements
+------------------------
+
+The block's budgets hold only when the chip meets these:
+
+==================== ============================================================================
+item                 requirement
+==================== ============================================================================
+up-converter         ``smp_data``, ``smp_valid`` and ``smp_frame`` change no earlier than the
+                     clk_dsp reference edge at FF and are stable from 425 ps after it at SS
+DAC                  ``dac_data`` changes no earlier than the clk_dsp reference edge at FF and
+                     is valid from 566 ps after it at SS, which leaves 375 ps of the cycle for
+                     the chip's wire and the DAC's setup, so the DAC's clock must reach its
+                     input registers in step with the reference edge
+loopback receiver    ``lb_data`` and ``lb_valid`` change no earlier than the clk_obs reference
+                     edge and are stable from 470 ps after it
+APB                  inputs change no earlier than the pclk reference edge and are stable from
+                     5 ns after it, and outputs are sampled from 5 ns after it
+scan tester          every port but ``scan_clk`` timed with 5 ns on each side of the scan_clk
+                     reference edge
+supply               bumps as described under Power, or a feed that gives no more drop
+test_mode            static, changed only while ``clk_dsp``, ``clk_obs``, ``pclk`` and
+                     ``scan_clk`` are stopped low, because the clock muxes are not glitch-free
+scan_en              high to shift and low otherwise, as a timed scan_clk input; ``scan_out``
+                     reads zero from the first edge after it falls
+resets               asserted at any time and in any order; after a scan test all three are
+                     asserted with ``test_mode`` back at 0 before functional use
+==================== ============================================================================
+
+The clocks, resets and scan are described in the sections below. Capture cycles in scan
+(``scan_en`` low with ``test_mode`` high) are not a timed mode of the sign-off, which
+covers the functional and shift modes only.
 
 Clocks and resets
 -----------------

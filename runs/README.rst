@@ -23,7 +23,7 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 05c top   whole sign-off           -4.3 ps  -5.6 ps  +8.5 ps 0        0   6,891    ``07_top_signoff.rst``
 06  top   ECO, flow timer          +17.1 ps 0        +7.1 ps 0        0            ``06_top_eco.rst``
 06b top   ECO, partial sign-off    +20.7 ps 0        +3.4 ps 0        0            ``06_top_eco.rst``
-08a top   IR, partial sign-off     +22.1 ps          +7.4 ps                      ``08_top_ir.rst``
+08a top   IR, partial sign-off     +22.1 ps          +7.4 ps                       ``08_top_ir.rst``
 08b top   IR, partial sign-off                                                     ``08_top_ir.rst``
 08c top   IR, partial sign-off     +19.5 ps 0        +8.3 ps 0        0            ``08_top_ir.rst``
 08d top   IR, partial sign-off     +2.0 ps  0        +8.0 ps 0        0            ``08_top_ir.rst``
@@ -32,6 +32,9 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 09a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``09_signoff_whole.rst``
 09b top   whole sign-off, record   +16.0 ps 0        +6.2 ps 0        0   6,860    ``09_signoff_whole.rst``
 09c top   whole sign-off, PASS     +16.0 ps 0        +6.2 ps 0        0   6,860    ``09_signoff_whole.rst``
+10a top   clock tree, flow timer   +13.1 ps 0        +8.3 ps                       ``10_closure.rst``
+10b top   routed, partial sign-off +43.2 ps 0        +8.0 ps 0        0            ``10_closure.rst``
+10c both  routed, partial sign-off -1.3 ps  -3.7 ps  +8.2 ps 0        0            ``10_closure.rst``
 === ===== ======================== ======== ======== ======= ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane, and the top placed and routed.

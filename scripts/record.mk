@@ -11,6 +11,7 @@ LAYOUT_COMMIT = $(shell git rev-parse --short HEAD)
 SIGNOFF_TIMING :=
 SIGNOFF_RUN = the sign-off in $(SIGNOFF_TIMING)
 SCHEDULE_RECORD = $(RECORD)/schedule.rst
+SCHEDULE_PORTS = $(RECORD)/port_arrivals.rst
 SCHEDULE_TARGET = schedule
 SCHEDULE_RUN = RECORD=$(RECORD) FLAT=$(FLAT) SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(ROUTER_RUN) scripts/schedule.tcl
 
@@ -22,11 +23,12 @@ schedule: measure-flat-views
 	@SCHEDULE_CORNER=FF $(SCHEDULE_RUN) > $(RECORD)/schedule_ff.log 2>&1 || \
 	  { grep '^FAIL' $(RECORD)/schedule_ff.log || tail -n 5 $(RECORD)/schedule_ff.log; exit 1; }
 	@grep '^PASS schedule FF' $(RECORD)/schedule_ff.log
-	python3 scripts/schedule_record.py --record $(RECORD) --output $(SCHEDULE_RECORD) --ports $(RECORD)/port_arrivals.rst \
+	python3 scripts/schedule_record.py --record $(RECORD) --output $(SCHEDULE_RECORD) --ports $(SCHEDULE_PORTS) \
 	  --commit $(LAYOUT_COMMIT) --target $(SCHEDULE_TARGET) $(if $(SIGNOFF_TIMING),--signoff "$(SIGNOFF_RUN)")
 
-# The committed record in runs/, from the same sessions.
+# The committed record and port arrivals in runs/, from the same sessions.
 schedule-record: SCHEDULE_RECORD = runs/schedule.rst
+schedule-record: SCHEDULE_PORTS = runs/port_arrivals.rst
 schedule-record: SCHEDULE_TARGET = schedule-record
 schedule-record: schedule
 
