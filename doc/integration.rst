@@ -56,27 +56,62 @@ the top was built with.
 - The lane's timing models give the area of its cells without fill, taps and decaps
   (1,774.4 um2), not its outline.
 
-On the layouts of commit ``2e17e01``, ``make handoff`` took 83 s into an empty folder and
-gave these hold-cell shares:
-
-========= ======================== ======
-level     hold cells               share
-========= ======================== ======
-iqc_top   5,281 cells, 452.0 um2   6.39%
-iqc_lane  765 cells, 64.9 um2      3.63%
-========= ======================== ======
-
-On the same layouts, the reference pins differ from those of sign-off run 09c at every
-corner, because the sign-off extracts and times the layout with its own tools and many
-registers lie close to the mean. We timed the sign-off's pins by hand in a router session
-of each mode and corner on the ECO database. They lie at most 0.7 ps from the mean
-arrival there, except at SS for ``clk_dsp`` (2.6 ps) and ``scan_clk`` (4.5 ps).
+In run 11 (the sign-off of release 1.0) ``make handoff`` wrote the set in a fresh clone,
+and ``make check-top-abstract`` passed on it. The reference pins that it writes differ by
+name from those in the sign-off's effective constraints of run 11b at every corner,
+because the sign-off extracts and times the layout with its own tools and many registers
+lie within a picosecond of the mean. On the layouts of run 09c, where we timed the
+sign-off's pins in a router session of each mode and corner, they lay at most 0.7 ps from
+the mean arrival, except at SS for ``clk_dsp`` (2.6 ps) and ``scan_clk`` (4.5 ps).
 
 ``make check-top-abstract`` checks that the top's LEF, its six timing models and its
 netlist agree on every port bit and its direction, and that the LEF's size and each
 model's area match the die of the ECO database. ``make check-top-abstract-fault`` runs the
 check on a copy of the LEF in which the first input pin is turned into an output, and
 passes only if the check fails on the pins.
+
+Hold buffers
+------------
+
+Hold repair adds buffers where a path is shorter than its clock skew and hold time allow.
+``make hold-classes`` splits them by the path that each sits on, on the released layouts
+(run 11):
+
+======== ====================== ============== =====
+level    hold buffers           standard cells share
+======== ====================== ============== =====
+iqc_top  5,074 cells, 425.0 um2 7,011.8 um2    6.06%
+iqc_lane 765 cells, 64.9 um2    1,789.4 um2    3.63%
+======== ====================== ============== =====
+
+========================== ===== ===== ==== =====
+class                      top   share lane share
+========================== ===== ===== ==== =====
+port inputs                1,747 2.14% 576  2.83%
+lane to top                1,059 1.29%
+synchronizers              951   1.11%
+scan hops                  638   0.76% 173  0.74%
+SRAM paths                 579   0.65%
+port outputs               97    0.11% 0    0.00%
+top to lane                0     0.00%
+other register to register 3     0.00% 16   0.07%
+========================== ===== ===== ==== =====
+
+Port inputs take the most at both levels. At the top nearly all of them sit on
+``smp_data`` (about 680) and ``lb_data`` (about 600), which have 0 ps of minimum input
+delay while their registers are clocked before the reference edge (the window's input
+registers by about 50 ps), and about 300 on the APB inputs, which in shift mode count
+0 ps from the scan_clk mean that their registers reach since run 10b. In the lane, three
+buffers sit on each ``win_data`` and ``tap_data`` bit, because in shift mode these inputs
+count 0 ps from the scan_clk mean and their registers are clocked about 20 ps after it.
+The lane-to-top buffers between the lanes' ``out_data`` and the DAC registers, and the
+synchronizer buffers, come from the extra margins that repair keeps at the DAC registers
+(30 ps in the functional mode) and at the synchronizers' first stages (70 ps in shift
+mode), because the router's timer reads the clock trunks slower than sign-off does. On the
+layouts of run 09c a router session read 60 to 140 ps of hold slack on most lane-to-top
+buffers, so these margins buy more than they need. The synchronizer margin predates the
+shift-mode balance of run 10b and was not revisited. A buffer that serves several classes counts in the class of its
+worst hold path at FF.
 
 Port timing reference
 ---------------------
@@ -173,8 +208,9 @@ apart, or whose pads touch the straps at fewer points, reads more drop than the 
 in the run records.
 
 The three loopback SRAMs on the west edge draw 7.8 mW each in the sign-off's analysis, the
-most current for their area on the die, and the worst drop, 1.15% on VDD and 1.00% on VSS,
-stands at them (sign-off run 09c in the run records).
+most current for their area on the die. In run 11b the worst VDD drop, 1.15%, stands at
+one of them, and the worst VSS drop, 1.30%, at a clk_obs tree buffer beside them, whose
+SLVT cells draw more current than the rest of the tree.
 
 Floorplan
 ---------

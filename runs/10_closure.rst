@@ -109,9 +109,11 @@ corner for the lane, and up to twenty at the top. We read all of them for the la
   top's registers in shift mode too, so they could keep the functional 30 ps. Run 10c
   tried that (below), and we did not keep it. In run 10c the worst lane path between
   registers read +36 ps.
-- Lane hold, +7.5 ps at FF. Short paths between registers (``u_tap_sets.dc_taken_q`` to
-  ``out_data``), with no hold buffer, at the margin that hold repair aims for. Nothing to
-  remove.
+- Lane hold, +7.5 ps at FF. In shift mode the worst is ``win_data[34]`` into its register,
+  the input paths above with their three buffers. In the functional mode the worst
+  (+9.6 ps) are scan links, the inverted output of one flop straight into the scan input
+  of the next (``u_tap_sets.dc_taken_q[1]`` to ``out_data[16]``), which meet the 8 ps that
+  hold repair aims for without a buffer. Nothing to remove beyond the inputs above.
 - Top setup, +43.2 ps at SS in run 10b. ``smp_valid`` into the window's input registers.
   Its 425 ps budget counts from a reference register at the mean arrival (476 ps, late),
   while the window's input registers are clocked about 50 ps earlier, so hold at FF with
@@ -119,12 +121,40 @@ corner for the lane, and up to twenty at the top. We read all of them for the la
   fan-out of 196. Balancing those registers' leaf to the mean would remove the buffers,
   which we did not do since the path has 43 ps in hand. The loopback inputs follow at
   +94 ps.
-- Top hold, +8.0 ps at FF in both modes. Short paths between registers in the engine's
-  multiplier and gradient ring, at the repair's 8 ps margin, and in shift mode the same
-  paths on scan_clk. The loopback input hold of run 09c (+6.2 ps at ``lb_data[150]``) reads
-  +13 ps and more now.
+- Top hold, +8.0 ps at FF in both modes. Scan links between neighbouring flops in the
+  engine's multiplier and gradient ring (``u_engine.u_multiply.rr_low_q[6]`` into the scan
+  input of ``rr_high_q[0]``), then the loopback registers' links and their SRAM write data,
+  all at or just above the repair's 8 ps margin and most without a hold buffer. The
+  loopback input hold of run 09c (+6.2 ps at ``lb_data[150]``) reads +13 ps and more now.
 - Top shift setup is over 3 ns everywhere (``scan_en`` to the window registers, against
   5 ns of tester budget).
+
+Flat timing of port paths
+-------------------------
+
+Flat timing (``make measure-flat``) counted port delays from the register nearest the mean
+clock arrival over the whole flat design, the lanes' registers included, and only reported
+port paths. The lanes' registers pull that mean early: at FF the old reference sat at
+258.7 ps against a mean of 281.8 ps over the top's own registers. It now counts from the
+mean over the top's own registers of each clock, as the sign-off's port-delay helper does
+with the lanes as macros, in one session for each corner after the parasitics are read,
+and it fails on any negative slack, port paths included. On the layouts of run 09c:
+
+===================================================== ========== ======== ============
+path                                                  before     after    sign-off 09c
+===================================================== ========== ======== ============
+``smp_data[25]`` to ``u_window.in_q[25]``, hold at FF -9.6 ps    +21.6 ps +20.3 ps
+``lb_data[150]`` to its register, hold at FF          not read   +7.7 ps  +6.2 ps
+``smp_valid`` to ``u_window.in_q[176]``, setup at SS  +64.7 ps   +31.9 ps +31.4 ps
+between registers, setup at SS                        +12.3 ps   +12.3 ps
+between registers, hold at FF                         +8.3 ps    +8.3 ps
+===================================================== ========== ======== ============
+
+The reference pins it picks differ by name from the sign-off's, which lie within 1.8 ps of
+them in flat timing; hundreds of registers sit within a picosecond of the mean. On the
+layout of run 10b flat timing passes at SS (+32.0 ps setup, +27.5 ps hold) and at FF
+(+8.3 ps hold), port paths included. ``make measure-flat-port-fault`` runs the check with
+the samples' minimum input delay at -100 ps, and it fails at FF with -78.4 ps of hold.
 
 Lane input minimum in shift mode (run 10c, not kept)
 ----------------------------------------------------

@@ -35,12 +35,15 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 10a top   clock tree, flow timer   +13.1 ps 0        +8.3 ps                       ``10_closure.rst``
 10b top   routed, partial sign-off +43.2 ps 0        +8.0 ps 0        0            ``10_closure.rst``
 10c both  routed, partial sign-off -1.3 ps  -3.7 ps  +8.2 ps 0        0            ``10_closure.rst``
+11a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``11_release.rst``
+11b top   whole sign-off, PASS     +43.2 ps 0        +8.0 ps 0        0   6,801    ``11_release.rst``
 === ===== ======================== ======== ======== ======= ======== === ======== ======================
 
-The layout pictures are in ``pictures/``: the routed lane, and the top placed and routed.
-``flat/timing_summary.rpt`` is the excerpt of flat timing across the hierarchy, and
-``schedule.rst`` the skew schedule record. ``signoff.csv`` holds the figures that the
-sign-off command records and compares.
+The layout pictures are in ``pictures/``: the routed lane, and the top placed and routed
+(run 11). ``flat/timing_ss.rpt`` and ``flat/timing_ff.rpt`` summarize flat timing across
+the hierarchy in run 11. ``schedule.rst`` is the skew schedule record and
+``port_arrivals.rst`` the port-register arrivals, both written by ``make schedule-record``.
+``signoff.csv`` holds the figures that the sign-off command records and compares.
 
 RTL freeze
 ----------

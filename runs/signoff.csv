@@ -17,16 +17,16 @@ iqc_lane,wire_length_um,47141.1
 iqc_top,bench_cycles,110435
 iqc_top,bench_latency_cycles,9
 iqc_top,bench_samples_per_cycle,8
-iqc_top,cell_area_um2,6859.6
+iqc_top,cell_area_um2,6800.58
 iqc_top,core_area_um2,63745.9
 iqc_top,die_area_um2,64959.9
 iqc_top,excepted_endpoints,226
 iqc_top,exceptions,11
-iqc_top,hold_slack_ns,0.006179
+iqc_top,hold_slack_ns,0.008035
 iqc_top,max_delays_ns,0.9
 iqc_top,period_ns,0.941176
-iqc_top,power_mw,137.801
-iqc_top,setup_slack_ns,0.016036
+iqc_top,power_mw,137.782
+iqc_top,setup_slack_ns,0.04318
 iqc_top,synth_cells,26475
 iqc_top,timed_endpoints,38769
-iqc_top,wire_length_um,576798
+iqc_top,wire_length_um,570283

@@ -1,0 +1,89 @@
+Release 1.0
+===========
+
+Release 1.0 of Gampaha-IQC is tagged ``v1.0``. Its layouts, bench and constraints are
+those of commit ``ef400b6``, which ``make signoff`` built and signed off from a clean
+checkout with an empty build folder (runs 11a and 11b). The commits after it renew the
+sign-off figures, the generated records, the pictures and the documents, and change
+nothing that the layouts or the bench are made from.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS iqc_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iqc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+============================ ================== ==============================
+figure                       iqc_lane (run 11a) iqc_top (run 11b)
+============================ ================== ==============================
+setup at SS                  +10.2 ps           +43.2 ps
+hold at FF                   +7.5 ps            +8.0 ps
+static IR drop               0.25%              1.15% VDD, 1.30% VSS
+DRC and LVS                  0, clean           0 on 140 of 697 windows, clean
+coverage, lines and branches 100%, 100%         99.2%, 98.6%
+mutants, all and control     30 of 30, 20 of 20 28 of 30, 18 of 20
+power                        5.97 mW            137.8 mW
+============================ ================== ==============================
+
+Every own check passed in the same run: the clock budgets, the hold-cell and SLVT shares,
+flat timing with its port paths, the hold classes, the four-state check, the scan flush of
+the lane and of the top with its lanes, the top's abstract check and the schedule record.
+The lock check passed in the working checkout at ``ef400b6``. CI passed at that commit.
+The record of the run, with lines from the reports, is ``runs/11_release.rst``.
+
+Hand-off set
+------------
+
+``make handoff`` writes the set into ``build/handoff`` from the released databases: the top
+GDS with its lanes, the top's LEF, netlist and SPEF, its timing models at SS, TT and FF in
+the functional and shift modes, standalone constraints for each mode and corner, the
+lane's GDS, LEF, netlist, timing models and SPEF as the top used them, the skew schedule
+record and the hold-cell share of each level. The *IQC integration notes* list every file
+and the stage that writes it (section "Hand-off set"). In run 11 the set was written and
+``make check-top-abstract`` passed on it.
+
+From the manifest of run 11:
+
+::
+
+    iqc_top.gds    137550050 bytes  sha256 f3e8c59b99feced5c905252b3cafbd29ca5cbd00dc1e76b843af553af883a53a
+    iqc_top.v       37862290 bytes  sha256 8489c8199276808dcaba1f1848dadf56c9450e57f7dc3fa775f1c93dcad03ca7
+    iqc_top.lef       116671 bytes  sha256 a950193a5eb3ac696fbc19cb7a4f2a88179beadee012adf7d24bed6a2af1ef08
+
+The GDS carries the date of the merge, so a rebuild gives another checksum for it, while
+the netlist and the DEF it is made from are reproduced byte for byte.
+
+Open items
+----------
+
+- Two mutants of the whole top (``sum_ready`` inverted in the engine sequencer, line 162,
+  and ``ld_first_q[0]`` stuck at 0 in the tap banks, line 37) and two control mutants
+  (``state_q == TAP_READ`` stuck at 1 in the sequencer, line 234, and the DAC capture's
+  busy term stuck at 0, line 155) survive. The testbench notes give, for each, why no port
+  can show it. The scores are 93.3% and 90% against 85% and 70%.
+- The ``fit2`` run's fit time check expects 30,154 clk_dsp cycles (within 12), the
+  engine's own schedule, since the specification gives no fit time. A change to the
+  engine's schedule fails it until the figure is measured again.
+- Lane setup is +10.2 ps, set by three hold buffers on each window and tap-bus input,
+  which shift mode times with 0 ps of minimum delay. A 30 ps minimum there gave the lane
+  +14.0 ps, but the top rebuilt on that lane missed setup by 1.3 ps (run 10c), so it was
+  not kept.
+- Hold is +7.5 ps (lane) and +8.0 ps (top) at FF, on scan links and inputs at the margin
+  that repair aims for.
+- The top's VSS drop is 1.30% against 1.5%, at a clk_obs tree buffer in SLVT.
+- The clk_dsp root reaches the lane clock pins in 281 ps at SS against the plan's 245 ps,
+  set by the depth of the top's register tree (``runs/10_closure.rst``).
+- The extra hold margins of repair at the DAC registers and the synchronizers' first
+  stages buy more hold buffers than sign-off needs, and the synchronizer margin was not
+  revisited after the shift-mode balance.
+- The top's DRC runs on 140 of the die's 697 windows, as the sign-off command samples them.
+- Capture cycles of scan are not a timed mode.
+- Flat timing's and the hand-off constraints' reference pins differ by name from the
+  sign-off's, which lie within 1.8 ps of them (flat timing, layouts of run 09c). The
+  sign-off's mean arrivals read up to 14 ps later than flat timing's, and the cause was
+  not traced.
+- The memory clock leaf spacing in the clock tree stage is a special case on top of
+  legalization, and the sign-off configuration holds a copy of the power grid stage's
+  feed points, to be copied by hand when the grid changes.
