@@ -8,18 +8,7 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m6 [$tech findLayer M6]
-set passed 0
-set failed 0
-
-proc verdict {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
+source scripts/verdict.tcl
 
 proc um {value} {
   format %.3f [expr {double($value) / $::dbu}]

@@ -8,22 +8,12 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set passed 0
-set failed 0
 
 proc um {value} {
   expr {double($value) / $::dbu}
 }
 
-proc verdict {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
+source scripts/verdict.tcl
 
 proc master_name {inst} {
   [$inst getMaster] getName

@@ -9,18 +9,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
-set passed 0
-set failed 0
-
-proc verdict {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
+source scripts/verdict.tcl
 
 proc um {value} {
   format %.3f [expr {double($value) / $::dbu}]
