@@ -15,7 +15,6 @@ if {!$clock_tree} {
   exit 1
 }
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # CELL KINDS
 # Every sequential cell of the kit has a CLK pin and no combinational one has, so that pin
@@ -232,19 +231,15 @@ proc path_class {start end} {
 
 # HOLD CELLS
 # The same cells as the hold share counts: marked by the flow or named by hold repair.
+source scripts/standard_cells.tcl
 set cell_area 0.0
 set cell_count 0
 set hold_cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set type [$master getType]
-  if {![string match CORE* $type] || $type eq "CORE_SPACER"} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+foreach cell [standard_cells] {
+  lassign $cell inst area marked named
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
-  if {[odb::dbBoolProperty_find $inst hold_cell] ne "NULL" || [regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {$marked || $named} {
     lappend hold_cells $inst $area
   }
 }

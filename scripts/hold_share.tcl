@@ -9,22 +9,15 @@ if {!$clock_tree} {
 # property hold_cell. A cell that either names counts, so that a stage that left its
 # cells unmarked cannot pass on a share too small, and the cells that only one names are
 # given. Fill is left out of the standard-cell area.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source scripts/standard_cells.tcl
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
 set unmarked {}
 set unnamed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set type [$master getType]
-  if {![string match CORE* $type] || $type eq "CORE_SPACER"} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+foreach cell [standard_cells] {
+  lassign $cell inst area marked named
   set cell_area [expr {$cell_area + $area}]
-  set marked [expr {[odb::dbBoolProperty_find $inst hold_cell] ne "NULL"}]
-  set named [regexp {^hold[0-9]+$} [$inst getName]]
   if {$named && !$marked} {
     lappend unmarked [$inst getName]
   } elseif {$marked && !$named} {
