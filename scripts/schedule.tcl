@@ -200,17 +200,15 @@ foreach pin [get_pins -quiet u_lane_*/clk_dsp] {
 }
 
 # PORT REFERENCE
-# As the port delay helper takes it: the mean over the top's own registers of the clock,
-# with lanes, memories and clock gates left out, and the register nearest that mean, the
-# first by name on a tie.
+# The mean over the top's own registers of the clock, with lanes, memories and clock gates
+# left out, and the register that the port delay helper picked when the flat design read
+# the constraints.
 foreach {mode clock} {func clk_dsp func clk_obs func pclk shift scan_clk} {
   set times {}
-  set ranked {}
   dict for {name sink} $arrivals($clock) {
     lassign $sink kind time
     if {$kind eq "top"} {
       lappend times $time
-      lappend ranked [list $name $time]
     }
   }
   if {![llength $times]} {
@@ -218,8 +216,12 @@ foreach {mode clock} {func clk_dsp func clk_obs func pclk shift scan_clk} {
     exit 1
   }
   set average [mean $times]
-  set ranked [lmap entry $ranked { list [expr {abs([lindex $entry 1] - $average)}] {*}$entry }]
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap pin time
+  set pin [lindex [dict get $flat::references $mode $clock] 0]
+  if {![dict exists $arrivals($clock) $pin] || [lindex [dict get $arrivals($clock) $pin] 0] ne "top"} {
+    puts "FAIL schedule: the $mode $clock port reference $pin is none of the top's own registers"
+    exit 1
+  }
+  set time [lindex [dict get $arrivals($clock) $pin] 1]
   set row [list reference $mode $clock [format %.2f $average] [llength $times] $pin [format %.2f $time]]
   if {[dict size $signoff_pins]} {
     set key [list $mode $clock]
