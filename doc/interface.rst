@@ -69,7 +69,7 @@ ignore writes. Reset values apply at ``rst_dsp_n``.
 ======== ============ ===== ==========================================================
 address  name         type  fields
 ======== ============ ===== ==========================================================
-0x0000   ``ID``       RO    15 to 8: SETS; 7 to 0: TAPS
+0x0000   ``ID``       RO    19 to 16: revision; 15 to 8: SETS; 7 to 0: TAPS
 0x0004   ``LOAD``     RW    31: start (write 1); 30: busy (read); 29: swap pending (read);
                             4 to 0: set
 0x0008   ``CAPTURE``  RW    31: start (write 1); 30: busy (read); 1: complete (read);
@@ -80,18 +80,35 @@ address  name         type  fields
 0x0014   ``LB_GAIN``  RW    31 to 16: real part; 15 to 0: imaginary part; reset 0x4000_0000
 0x0018   ``LAG``      RO    5 to 0: lag of the last fit, -12 to +12, two's complement
 0x001C   ``STATUS``   W1C   0: load done; 1: capture done; 2: fit done; 3: load_err;
-                            4: capture_err; 5: fit_err
+                            4: capture_err; 5: fit_err; 6: clip (read only)
 0x0020   ``IRQ_EN``   RW    same bits as STATUS
+0x0024   ``CLIP``     W1C   7 to 0: lane k reached full scale
 0x0040   ``DC0``      RW    23 to 12: dc_I; 11 to 0: dc_Q; one register per lane at
  to 0x5C ``DC7``            0x40 + 4k
 ======== ============ ===== ==========================================================
 
-``ID`` reads 0x0000_1A06 at TAPS = 6.
+``ID`` reads 0x0001_1A06 at TAPS = 6. The revision is 1 in release 1.1 and 0 in release
+1.0, which has no ``CLIP`` register and no ``STATUS.clip`` or ``IRQ_EN`` bit 6 (they read
+zero there and ``CLIP`` is refused with ``pslverr``).
 A ``LOAD`` or ``FIT`` start with a set of SETS or more sets the unit's error bit in
 ``STATUS`` and does nothing else. A start bit written while the unit is busy sets the
 unit's error bit in ``STATUS`` and is
 otherwise ignored, except ``CAPTURE.start``, which restarts a running capture. A capture
 start while a fit runs is refused with ``capture_err``.
+
+Clip flags
+----------
+
+``CLIP`` bit k is set when a sample of lane k whose I or Q is the most negative or the
+most positive 12-bit code (0x800 or 0x7FF) is loaded into the DAC output register. The
+bit reads set from the clk_dsp cycle after the sample appears on ``dac_data``. Writing 1
+to a bit clears it and writing 0 leaves it. ``STATUS.clip`` is the OR of the eight bits;
+it ignores writes, so clearing ``CLIP`` is the only way to acknowledge a clip, and a clip
+between two writes of an interrupt handler is never lost. ``IRQ_EN`` bit 6 lets it drive
+``irq``.
+
+Samples that the lanes still deliver while ``dac_data`` is held at zero, during a
+``rst_dsp_n`` and for six cycles after it, set no bit. ``rst_dsp_n`` clears ``CLIP``.
 
 Memory windows
 --------------
@@ -120,6 +137,8 @@ capture reads: engine and APB     engine first; during the lag search the engine
                                   cycle, so an APB read of either capture waits up to about
                                   3,100 cycles; loop capture reads never wait for the writer
 ``smp_frame`` during a load       ignored; the swap waits for the first strobe after the load
+``CLIP`` clear and a clip of the  the bit stays set
+same bit in one cycle
 capture start during a capture    restarts both captures from row 0
 capture start during a fit        refused, ``capture_err``
 fit start during a capture        refused, ``fit_err``

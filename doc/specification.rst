@@ -240,7 +240,8 @@ its clock. The functional flops reset synchronously.
 ``rst_dsp_n`` alone. The clk_dsp logic and the lanes reset: tap sets to zero, loads,
 captures and fits abandoned, registers to their reset values. The sample input is not
 accepted (taken as zero vectors) and ``dac_data`` is zero during the reset and for six
-cycles after it, while the lanes' pipelines drain. The tap banks and capture banks
+cycles after it, while the lanes' pipelines drain. ``CLIP`` is cleared, and the samples
+that drain in those cycles set none of its bits. The tap banks and capture banks
 keep their contents. A pclk flag, asserted asynchronously and then passed through two
 pclk flops, tells the APB side of the reset. The APB side therefore sees the reset at
 every rising pclk edge from the third after ``rst_dsp_n`` falls to the fourth after it
