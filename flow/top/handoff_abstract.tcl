@@ -1,5 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set handoff $::env(HANDOFF)
+
+# The libraries come first, because the wire model's layer values are read in their
+# units. Without them the vias get a thousandth of their resistance.
+source flow/common/liberty.tcl
 read_db $::env(RESULTS)/9_eco.odb
 
 # ABSTRACT
