@@ -217,12 +217,12 @@ ci:
 # SIGN-OFF
 # Every level from its own checkout, outside CI.
 # The lane is judged before the top, whose levels check reads the lane's run. The own
-# checks, the hand-off set and the generated records follow, and every step runs even
-# when an earlier one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# checks, the hand-off set and the generated records follow, then the release 1.1 ECO's
+# sign-off and its own checks, and every step runs even when an earlier one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the figures.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: lane top
+signoff: lane top eco
 	failed=0; \
 	signoff run signoff/iqc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
@@ -230,6 +230,8 @@ signoff: lane top
 	  handoff check-top-abstract schedule-record; do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
+	signoff run signoff/iqc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) eco-checks || failed=1; \
 	exit $$failed
 
 clean-lane:
@@ -242,3 +244,4 @@ FORCE:
 -include scripts/holdclass.mk
 -include scripts/record.mk
 -include flow/handoff.mk
+-include flow/eco/eco.mk

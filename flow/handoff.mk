@@ -5,10 +5,11 @@
 # stand. No rule here rebuilds a level, so run make top first. Sessions rerun when the
 # content of their inputs changes, and copies are refreshed when they differ.
 HANDOFF ?= build/handoff
+HANDOFF_LEVEL ?= $(TOP)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
-HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) RESULTS=$(TOP) LANE=$(LANE) MACROS="$(HANDOFF_MACROS)"
+HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) RESULTS=$(HANDOFF_LEVEL) LANE=$(LANE) MACROS="$(HANDOFF_MACROS)"
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 handoff_copy = @mkdir -p $(@D); cmp -s $(1) $@ || cp $(1) $@
 
@@ -22,7 +23,7 @@ HANDOFF_FILES := $(HANDOFF_TOP) $(HANDOFF_LANE) $(HANDOFF)/schedule.rst $(HANDOF
 
 # TOP ABSTRACT AND PARASITICS
 $(HANDOFF_WORK)/layout.sha: FORCE
-	@scripts/stamp.sh $@ $(TOP)/9_eco.odb flow/top/handoff_abstract.tcl
+	@scripts/stamp.sh $@ $(HANDOFF_LEVEL)/9_eco.odb flow/top/handoff_abstract.tcl
 
 $(HANDOFF)/iqc_top.lef $(HANDOFF)/iqc_top.spef &: $(HANDOFF_WORK)/layout.sha
 	$(call stage,$(HANDOFF_ENV) $(ROUTER_RUN) flow/top/handoff_abstract.tcl,hand-off abstract and parasitics,$(HANDOFF_WORK)/abstract.log)
@@ -60,19 +61,19 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner))))
 # HOLD-BUFFER SHARE
 # Each level's share of hold cells in its released database.
 $(HANDOFF_WORK)/hold.sha: FORCE
-	@scripts/stamp.sh $@ $(TOP)/9_eco.odb $(LANE)/8_final.odb scripts/hold_share.tcl scripts/level_database.tcl
+	@scripts/stamp.sh $@ $(HANDOFF_LEVEL)/9_eco.odb $(LANE)/8_final.odb scripts/hold_share.tcl scripts/level_database.tcl
 
 $(HANDOFF)/hold_share.txt: $(HANDOFF_WORK)/hold.sha
-	$(call stage,DESIGN=iqc_top MEASURE_DB=$(TOP)/9_eco.odb $(ROUTER_RUN) scripts/hold_share.tcl,hand-off hold share top,$(HANDOFF_WORK)/hold_top.log)
+	$(call stage,DESIGN=iqc_top MEASURE_DB=$(HANDOFF_LEVEL)/9_eco.odb $(ROUTER_RUN) scripts/hold_share.tcl,hand-off hold share top,$(HANDOFF_WORK)/hold_top.log)
 	$(call stage,DESIGN=iqc_lane MEASURE_DB=$(LANE)/8_final.odb $(ROUTER_RUN) scripts/hold_share.tcl,hand-off hold share lane,$(HANDOFF_WORK)/hold_lane.log)
 	grep -hE '^PASS ' $(HANDOFF_WORK)/hold_top.log $(HANDOFF_WORK)/hold_lane.log > $@
 
 # RELEASED FILES
 $(HANDOFF)/iqc_top.gds: FORCE
-	$(call handoff_copy,$(TOP)/final.gds)
+	$(call handoff_copy,$(HANDOFF_LEVEL)/final.gds)
 
 $(HANDOFF)/iqc_top.v: FORCE
-	$(call handoff_copy,$(TOP)/final.v)
+	$(call handoff_copy,$(HANDOFF_LEVEL)/final.v)
 
 $(HANDOFF)/iqc_lane.gds: FORCE
 	$(call handoff_copy,$(LANE)/final.gds)
@@ -105,12 +106,12 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	    [ -f "$$1" ] || { echo "MANIFEST: $$1 is missing" >&2; exit 1; }; \
 	    printf '%-32s %11s %s %s\n' "$${1#$(HANDOFF)/}" "$$(stat -c %s $$1)" "$$(sha256sum < $$1 | cut -d' ' -f1)" "$$2"; \
 	  }; \
-	  entry $(TOP)/9_eco.odb "source: the top's ECO stage (make top-eco)"; \
+	  entry $(HANDOFF_LEVEL)/9_eco.odb "source: the top's ECO stage (make top-eco)"; \
 	  entry $(LANE)/8_final.odb "source: the lane's final stage (make lane-final)"; \
 	  echo; \
-	  entry $(HANDOFF)/iqc_top.gds "copy of $(TOP)/final.gds (top GDS merge)"; \
+	  entry $(HANDOFF)/iqc_top.gds "copy of $(HANDOFF_LEVEL)/final.gds (top GDS merge)"; \
 	  entry $(HANDOFF)/iqc_top.lef "flow/top/handoff_abstract.tcl"; \
-	  entry $(HANDOFF)/iqc_top.v "copy of $(TOP)/final.v (top ECO stage)"; \
+	  entry $(HANDOFF)/iqc_top.v "copy of $(HANDOFF_LEVEL)/final.v (top ECO stage)"; \
 	  entry $(HANDOFF)/iqc_top.spef "flow/top/handoff_abstract.tcl, one file for SS, TT and FF"; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    entry $(HANDOFF)/iqc_top_$$corner.lib "flow/top/handoff_views.tcl"; \
@@ -142,13 +143,13 @@ HANDOFF_ABSTRACT := $(HANDOFF)/iqc_top.lef $(HANDOFF)/iqc_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/iqc_top_$(corner).lib $(HANDOFF)/iqc_top_shift_$(corner).lib)
 
 check-top-abstract: $(HANDOFF_ABSTRACT)
-	HANDOFF=$(HANDOFF) RESULTS=$(TOP) $(ROUTER_RUN) scripts/check_top_abstract.tcl | tee $(HANDOFF_WORK)/check_top_abstract.log
+	HANDOFF=$(HANDOFF) RESULTS=$(HANDOFF_LEVEL) $(ROUTER_RUN) scripts/check_top_abstract.tcl | tee $(HANDOFF_WORK)/check_top_abstract.log
 
 # The check must fail on an abstract whose first input pin is turned into an output.
 check-top-abstract-fault: $(HANDOFF_ABSTRACT)
 	@mkdir -p $(HANDOFF_WORK)/fault
 	awk '!done && /DIRECTION INPUT/ { sub(/INPUT/, "OUTPUT"); done = 1 } { print }' $(HANDOFF)/iqc_top.lef > $(HANDOFF_WORK)/fault/iqc_top.lef
-	if HANDOFF=$(HANDOFF) RESULTS=$(TOP) CHECK_LEF=$(HANDOFF_WORK)/fault/iqc_top.lef $(ROUTER_RUN) scripts/check_top_abstract.tcl \
+	if HANDOFF=$(HANDOFF) RESULTS=$(HANDOFF_LEVEL) CHECK_LEF=$(HANDOFF_WORK)/fault/iqc_top.lef $(ROUTER_RUN) scripts/check_top_abstract.tcl \
 	  > $(HANDOFF_WORK)/fault/check.log 2>&1; then \
 	  echo "check-top-abstract-fault: the check passed a turned pin"; exit 1; fi
 	grep '^FAIL lef_pins' $(HANDOFF_WORK)/fault/check.log

@@ -6,10 +6,11 @@ include tools/measure.mk
 # MEASUREMENTS
 # Each script reads the latest stage of its level that exists and builds none. Its log is
 # kept under build/measure, its verdict line is printed, and a log without one fails.
-MEASURE := build/measure
-FLAT := build/flat
+MEASURE ?= build/measure
+FLAT ?= build/flat
 MEASURE_LANE = DESIGN=iqc_lane RESULTS=$(LANE) MACROS= FUNC_SDC=constraints/iqc_lane.sdc
-MEASURE_TOP = DESIGN=iqc_top RESULTS=$(TOP) MACROS="fakeram_256x64 fakeram7_128x64 fakeregfile_128x64"
+MEASURE_LEVEL ?= $(TOP)
+MEASURE_TOP = DESIGN=iqc_top RESULTS=$(MEASURE_LEVEL) MACROS="fakeram_256x64 fakeram7_128x64 fakeregfile_128x64"
 
 # $(call measure,ENVIRONMENT,SCRIPT,LOG) runs one script and leaves failed=1 behind in
 # the recipe's shell if it fails.

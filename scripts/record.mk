@@ -6,14 +6,15 @@
 # name the commit that built the databases when that is not the checkout's own.
 # SIGNOFF_TIMING may name a sign-off's timing folder, whose reference pins are then
 # compared, and SIGNOFF_RUN names that run in the tables.
-RECORD := build/record
+RECORD ?= build/record
 LAYOUT_COMMIT = $(shell git rev-parse --short HEAD)
 SIGNOFF_TIMING :=
 SIGNOFF_RUN = the sign-off in $(SIGNOFF_TIMING)
 SCHEDULE_RECORD = $(RECORD)/schedule.rst
 SCHEDULE_PORTS = $(RECORD)/port_arrivals.rst
 SCHEDULE_TARGET = schedule
-SCHEDULE_RUN = RECORD=$(RECORD) FLAT=$(FLAT) SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(ROUTER_RUN) scripts/schedule.tcl
+SCHEDULE_TOP_DB ?=
+SCHEDULE_RUN = RECORD=$(RECORD) FLAT=$(FLAT) SIGNOFF_TIMING=$(SIGNOFF_TIMING) SCHEDULE_TOP_DB=$(SCHEDULE_TOP_DB) $(ROUTER_RUN) scripts/schedule.tcl
 
 schedule: measure-flat-views
 	@mkdir -p $(RECORD)

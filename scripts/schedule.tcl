@@ -13,7 +13,11 @@ file delete $record_file
 # RELEASED DATABASES
 # The flat views must come from the top's ECO database and the lane's final database, and
 # must be newer than both, so that a record is never written from a stale view.
-set released {iqc_lane build/iqc_lane/8_final.odb iqc_top build/iqc_top/9_eco.odb}
+set top_database build/iqc_top/9_eco.odb
+if {[info exists ::env(SCHEDULE_TOP_DB)] && $::env(SCHEDULE_TOP_DB) ne ""} {
+  set top_database $::env(SCHEDULE_TOP_DB)
+}
+set released [list iqc_lane build/iqc_lane/8_final.odb iqc_top $top_database]
 foreach {level database} $released {
   set view $::env(FLAT)/$level.source
   foreach file [list $database $view $::env(FLAT)/$level.v $::env(FLAT)/$level.spef] {
