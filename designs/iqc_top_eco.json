@@ -101,8 +101,7 @@
    "+test=loopback +obs_ps=945 +obs_phase_ps=233",
    "+test=apb",
    "+test=resets_apb",
-   "+test=resets_domains",
-   "+test=clip"
+   "+test=resets_domains"
   ]
  },
  "spec": "doc/specification.rst",

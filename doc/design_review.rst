@@ -114,3 +114,44 @@ and S3 is settled in the integration notes.
      - With ``LB_DELAY`` = 0 the cleared pointer can be missed at most clock phases, and the reader waits for ever.
      - The pointer holds zero for four clk_obs cycles after every start before the first row, and ``LB_DELAY`` counts on top of them.
      - bench ``test=loopback`` (``LB_DELAY`` 0)
+
+Review of the release 1.1 change
+--------------------------------
+
+The clip-flag ECO and its spare cells were reviewed from the requirements and the
+released project. Each fix is in the 1.1 RTL patch, the ECO stages or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Detection on the lane outputs after the reset ends flags stale samples: the lanes drain pre-reset samples for up to six cycles while ``dac_q`` is held at zero, so a lane at full scale before a two-cycle ``rst_dsp_n`` reads ``CLIP`` set although no full-scale code reached ``dac_data``.
+     - The event is a full-scale code loaded into the DAC register: the lane outputs are judged under that register's own load condition (reset and flush), and the event flops reset synchronously.
+     - bench ``test=clip`` (two-cycle ``rst_dsp_n`` at full scale, ``CLIP`` zero at the first accepted read)
+   * - E2
+     - high
+     - A new scan flop spliced after a flop whose clock leaf is 25 ps earlier misses hold at FF by about 10 ps, and the worst 1.0 hold is already +8.0 ps on a scan link.
+     - After the new cells are placed, setup and hold are repaired with the 1.0 margins on the patch's cells and nets, start cells locked, and again on the routed wires; the new buffers count in the hold share.
+     - ECO sign-off at FF in both modes; hold share on the ECO database
+   * - E3
+     - high
+     - The patch removes the 1.0 gates of the changed cones, and a removed cell fails the frozen placement check, while keeping the dead gates leaves cells that serve no function.
+     - The dead gates are swept and listed by the patch stage, and the frozen table names them under ``except``, with an own goal on cells removed.
+     - ECO sign-off ``frozen``; ``build/eco/swept.txt``; ``make eco-frozen-check``
+   * - E4
+     - high
+     - Two separately sticky W1C bits lose an interrupt: the handler clears ``CLIP`` bit 2, lane 5 clips, and the handler's ``STATUS`` write clears ``STATUS.clip`` with ``CLIP`` bit 5 still set.
+     - ``STATUS.clip`` is read only and is the OR of ``CLIP``; clearing ``CLIP`` is the only acknowledge, and a clear that meets a new event on the same bit leaves it set.
+     - bench ``test=clip`` (handler sequence, clear while the lane stays at full scale)
+   * - E5
+     - medium
+     - Spare scan flops outside the chains fail the top scan flush, and plain flops as spares break full scan once a metal-only change uses one.
+     - Spare flops are scan flops with D tied, spliced into the clk_dsp chains and clocked from the tree; the chain lengths are in the integration notes and the flops under the frozen table's ``except``.
+     - top scan flush on the ECO netlist (``make eco-scan-flush``)

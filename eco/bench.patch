@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-21 22:53:55.507373585 +0000
-+++ b/tb/README.rst	2026-12-21 23:15:05.069838034 +0000
+--- a/tb/README.rst	2026-12-21 23:32:06.126037227 +0000
++++ b/tb/README.rst	2026-12-21 23:32:18.456039375 +0000
 @@ -27,6 +27,9 @@
  ``BENCH ERROR``. A watchdog ends a run after 250 us of simulated time, or as soon as it has
  counted more than 50 errors.
@@ -11,7 +11,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Runs
  ----
  
-@@ -102,7 +105,8 @@
+@@ -102,12 +105,14 @@
  ``+test=apb``                                reset values, field widths, ``pslverr`` and zero data for 8
                                               undefined addresses, every undefined word below 0x100 and
                                               writes to read-only places, ``ID`` read with address bits 1
@@ -21,7 +21,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                                               ``STATUS`` write-one-to-clear and ``irq``; then 240 accesses
                                               (180 reads of all-zero and all-one tap words and DC
                                               registers, 30 writes and 30 reads of ``LB_GAIN`` alternating
-@@ -141,6 +145,20 @@
+                                              0 and all ones) with the pclk phase moved by 173 ps and now and
+-                                             then 3 ns before each, every ``prdata`` checked
++                                             then 3 ns before each, every ``prdata`` checked; then, after
++                                             a power-on reset, the checks of ``+test=clip``
+ ``+test=resets_apb``                         ``rst_dsp_n`` pulses of 1, 5 and 50 ns at 15 points 0.4 to
+                                              88 ns into a tap-word write and a read, two of them 50 ps
+                                              either side of a pclk edge. This access, the read-back of
+@@ -141,6 +146,20 @@
                                               it, so strobes change nothing; the banks' set reloads; with
                                               clk_dsp and clk_obs stopped and ``test_mode`` high, registers
                                               are written and read on scan_clk
@@ -42,7 +49,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ============================================ ============================================================
  
  The lane is signed off with ``+test=workload`` alone, so that run also carries the lane's
-@@ -150,6 +168,11 @@
+@@ -150,6 +169,11 @@
  changes on a rising pclk edge, the synchronizer may take it on that edge or the next, so both
  readings of that one window edge are accepted.
  
@@ -54,7 +61,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The ``resets_apb`` run was revised twice while the *IQC specification* settled this window. It
  first required ``pslverr`` for every access that a pulse overlapped, then for every access that
  started in the window. It now requires ``pslverr`` only where the reset is seen at an edge from
-@@ -191,6 +214,10 @@
+@@ -191,6 +215,10 @@
    follow it, so a shadow word left over from before a clk_dsp reset never reaches the output.
  - Fit results are checked on the three constant-vector cases only, which do not depend on how
    the two captures line up. The fit on the loopback run's count captures is not checked.
@@ -66,8 +73,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Mutants
  -------
 diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
---- a/tb/iqc_tb.sv	2026-12-21 22:53:55.507486906 +0000
-+++ b/tb/iqc_tb.sv	2026-12-21 23:18:17.961500826 +0000
+--- a/tb/iqc_tb.sv	2026-12-21 23:32:06.126551443 +0000
++++ b/tb/iqc_tb.sv	2026-12-21 23:32:06.269694393 +0000
 @@ -12,6 +12,7 @@
    localparam logic [15:0] LAG = 16'h0018;
    localparam logic [15:0] STATUS = 16'h001C;
@@ -573,7 +580,18 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        fail($sformatf("no test named %s", test));
        finish_run();
      end
-@@ -1877,6 +2292,14 @@
+@@ -1858,6 +2273,10 @@
+     wait (reset_done);
+     if (test == "apb") begin
+       run_apb();
++      // The clip checks follow in the same run, after a power-on reset, since the sign-off
++      // takes at most 12 runs.
++      power_on_reset();
++      run_clip();
+       finish_run();
+     end
+   end
+@@ -1877,6 +2296,14 @@
        finish_run();
      end
    end
