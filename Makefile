@@ -207,6 +207,8 @@ check-floorplan-fault: $(LANE)/5_place.odb
 ci: export LANE_VIEWS_FROM := place
 ci:
 	signoff run signoff/iqc_top.toml -j 4 --only lock,design,bench,mutants,coverage
+	$(MAKE) eco-rtl eco-bench
+	signoff run signoff/iqc_top_eco.toml -j 4 --only lock,design,bench --out build/signoff/iqc_top_eco_ci
 	$(MAKE) lane-place
 	$(MAKE) lane-equivalence
 	$(MAKE) lane-early

@@ -5,6 +5,16 @@ These notes are for the chip team that places ``iqc_top``. Ports and registers a
 *IQC interface*, the function in the *IQC specification*, and the floorplan and clocks in
 the *IQC implementation plan*.
 
+Releases
+--------
+
+Release 1.1 adds the clip flags (``CLIP``, ``STATUS.clip``, ``IRQ_EN`` bit 6 and the ``ID``
+revision, see the *IQC interface*) and spare cells, as an ECO on the released 1.0 top. The
+lanes, ports, pins, outline, placement of every 1.0 cell and the clock tree are those of
+1.0. Release 1.0 lacks the clip flags and the spare cells, and its ``ID`` reads revision 0.
+Both releases build from this repository: ``make top`` and ``make handoff`` give 1.0, and
+``make eco`` and ``make eco-checks`` give 1.1. The *release notes* name the commit of each.
+
 Hand-off set
 ------------
 
@@ -13,6 +23,10 @@ folder). It works from the released databases as they stand, the top's ECO stage
 (``build/iqc_top/9_eco.odb``) and the lane's final stage (``build/iqc_lane/8_final.odb``),
 and rebuilds neither level, so ``make top`` must have run first. Each session reruns only
 when the content of its inputs changes. The copies are refreshed when they differ.
+``make eco-checks`` writes the 1.1 set the same way into ``build/handoff_1.1`` from the
+ECO database (``build/eco/9_eco.odb``, ``HANDOFF_LEVEL=build/eco``). The lane files of the
+two sets are the same, and the top's LEF is unchanged, since the ECO keeps the outline,
+the pins and the routing layers.
 
 ================================= ============================================ =====================================
 file                              content                                      written by
@@ -43,12 +57,14 @@ the top was built with.
   lane's three files come from three extractions of the same database and differ only in
   the last digit of about 30 values.
 - The committed constraints take their port delays from the sign-off command's procedure
-  ``at_mean_arrival``, which a chip-level timer does not have. We evaluate it on the ECO
-  database with its extracted parasitics, in a session for each mode and corner, and
-  write a copy of the constraints in which each port delay names the reference pin that
-  it returned. The copy also sets every clock propagated, as ``at_mean_arrival`` does on a
-  routed layout. The pin is picked per corner, so the chip team must read the file of
-  the corner that it times.
+  ``at_mean_arrival``, which a chip-level timer does not have. The standalone copy names,
+  for each clock, the reference pin that the sign-off's own timing of the same layout,
+  mode and corner used (its effective constraints), with the mean arrival that it
+  measured there in a comment. The copy also sets every clock propagated, as
+  ``at_mean_arrival`` does on a routed layout. The pin differs per corner, so the chip team
+  must read the file of the corner that it times. A timer on other parasitics reads other
+  arrivals at the same pin (run 12 traces the 6 to 15 ps between the sign-off's extraction
+  and the router's), so the set must be timed with its own SPEF.
 - The timing models are written one corner per session, from the standalone constraints
   without their driving cells, because a model counts the port's driving cell into every
   arc. The area in each model is the die area. In the functional models ``scan_out`` has no arc,
@@ -57,12 +73,12 @@ the top was built with.
   (1,774.4 um2), not its outline.
 
 In run 11 (the sign-off of release 1.0) ``make handoff`` wrote the set in a fresh clone,
-and ``make check-top-abstract`` passed on it. The reference pins that it writes differ by
-name from those in the sign-off's effective constraints of run 11b at every corner,
-because the sign-off extracts and times the layout with its own tools and many registers
-lie within a picosecond of the mean. On the layouts of run 09c, where we timed the
-sign-off's pins in a router session of each mode and corner, they lay at most 0.7 ps from
-the mean arrival, except at SS for ``clk_dsp`` (2.6 ps) and ``scan_clk`` (4.5 ps).
+and ``make check-top-abstract`` passed on it. The pins of that set were still picked in a
+router session on the hand-off SPEF, and none of the twelve matched the sign-off's; timed
+by the sign-off they lay up to 2.8 ps from its own (run 12). The SPEF of that set had a
+thousandth of the via resistance, because its extraction ran before any library was
+read, and a timer on it reads the clock arrivals 17 to 30 ps early on the long trees
+(run 12). Both are corrected in the sets that the current scripts write.
 
 ``make check-top-abstract`` checks that the top's LEF, its six timing models and its
 netlist agree on every port bit and its direction, and that the LEF's size and each
@@ -186,6 +202,46 @@ A calibration round is:
 ``mu_shift`` must be at least log2(124 E|v|^2), with E|v|^2 the power of the scaled
 loopback in full-scale units; a smaller step makes the fit oscillate or diverge.
 
+Spare cells
+-----------
+
+Release 1.1 places 556 spare cells, 70.5 um2 or 1.04% of the top's standard-cell area, in
+twelve groups near the units that they serve, so that the next change can be made in
+metal alone. Each group holds whole sets of 17 cells (all RVT): two INVx1, INVx2, BUFx2,
+BUFx4, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AO22x1, OA22x2, XOR2x1, HB4xp67 (a hold
+delay cell) and two SDFHx1 scan flops, with one TIELOx1 per group.
+
+=================== =============== ==== =====
+group               place (um)      sets cells
+=================== =============== ==== =====
+regs                346.2, 68.7     3    52
+apb_slave           378.4, 88.7     1    18
+engine_gradient     49.2, 147.8     3    52
+engine_window       31.3, 23.9      3    52
+engine_coefficients 57.8, 95.4      2    35
+engine              44.5, 116.2     3    52
+tap_loader          347.5, 57.1     2    35
+tap_banks           349.9, 66.8     2    35
+dac_capture         49.4, 55.8      2    35
+lb_capture          16.5, 53.3      3    52
+window              190.3, 141.1    7    120
+dac_output          205.9, 21.5     1    18
+=================== =============== ==== =====
+
+The places are the medians of the units' named cells, from ``build/eco/spares.txt``,
+which lists every spare with its master and place. Spare gates have every input on the
+group's tie net (``spare_<group>_low``) and their outputs open, and are marked
+dont_touch. The 64 spare flops have D on the tie net, take their clock from the clk_dsp
+leaf and their scan enable from the branch of the nearest ungated clk_dsp flop, and sit
+in the clk_dsp chains, so that the scan flush and full scan hold.
+
+To use a spare, take one from the group nearest the fix. For a gate, move the inputs that
+the fix needs off the tie net, connect them and the output, and keep the tie cell while
+any spare still uses it. For a flop, move D from the tie net to the new logic and take
+QN as the output; leave SI and the QN-to-SI link as they are, so that no chain is
+stitched again. A spare flop serves clk_dsp logic only. After every use, walk the chains,
+run the top scan flush, and repair hold on the touched links before routing.
+
 Scan
 ----
 
@@ -193,7 +249,24 @@ The block has 24 chains. Chains 0 to 15 run through the lanes (two per lane), ch
 to 21 through the top's clk_dsp flops, chain 22 through clk_obs and chain 23 through pclk.
 No chain changes clock domain. ``scan_out`` is low while ``scan_en`` is low. The scan
 flops invert (the kit's scan flop has only an inverted output), so a chain's output is
-its input inverted once for each flop; the chain lengths are written with each routed run.
+its input inverted once for each flop.
+
+In release 1.1 the 17 new functional flops and the 64 spare flops are spliced into the
+clk_dsp chains, each into the link of its own clock that adds the least wire, never after
+a synchronizer's first stage. ``build/eco/chains.txt`` lists every splice.
+
+======= ========= =========== ===========
+chain   clock     1.0 flops   1.1 flops
+======= ========= =========== ===========
+16      clk_dsp   1,049       1,056
+17      clk_dsp   1,049       1,057
+18      clk_dsp   1,049       1,089
+19      clk_dsp   1,049       1,055
+20      clk_dsp   1,049       1,063
+21      clk_dsp   1,050       1,056
+22      clk_obs   251         251
+23      pclk      166         166
+======= ========= =========== ===========
 
 Power
 -----

@@ -119,7 +119,8 @@ eco-scan-flush-fault: $(ECO)/final.v
 # The measurements, flat timing, hold classes, four-state check, scan flush, schedule
 # record and hand-off set of the released top, run on the ECO database and the patched
 # RTL, each into a folder of its own under build/eco. The hand-off set of 1.1 goes to
-# build/handoff_1.1 and takes its reference pins from the ECO sign-off.
+# build/handoff_1.1 and takes its reference pins from the ECO sign-off, and its LEF must
+# equal 1.0's in build/handoff.
 ECO_LEVEL = MEASURE_LEVEL=$(ECO) MEASURE=$(ECO)/measure FLAT=$(ECO)/flat
 ECO_XPROP_FILES = $(sort $(wildcard $(ECO)/rtl/*.sv)) $(sort $(wildcard sim/*.sv)) tests/xprop/iqc_xprop_tb.sv
 ECO_HANDOFF = HANDOFF_LEVEL=$(ECO) HANDOFF=build/handoff_1.1 SIGNOFF_TIMING=build/signoff/iqc_top_eco/timing
@@ -135,4 +136,5 @@ eco-checks: $(ECO)/9_eco.odb $(ECO)/final.gds $(ECO)/rtl/patched
 	$(MAKE) schedule $(ECO_LEVEL) RECORD=$(ECO)/record SCHEDULE_TOP_DB=$(ECO)/9_eco.odb || failed=1; \
 	$(MAKE) handoff $(ECO_HANDOFF) || failed=1; \
 	$(MAKE) check-top-abstract $(ECO_HANDOFF) || failed=1; \
+	cmp build/handoff/iqc_top.lef build/handoff_1.1/iqc_top.lef || { echo "eco-checks: the 1.1 LEF differs from 1.0's"; failed=1; }; \
 	exit $$failed
