@@ -4,6 +4,7 @@ source flow/top/fast_views.tcl
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 source flow/common/timing.tcl
+source flow/eco/common.tcl
 define_scene func_ff -mode func -liberty $fast_libs
 define_scene shift_ff -mode shift -liberty $shift_fast_libs
 set_mode func
@@ -14,15 +15,6 @@ read_spef $::env(ECO_START_SPEF)
 source $::env(RESULTS)/patch.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc eco_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 proc eco_loads {net} {
   set count [llength [$net getBTerms]]
@@ -288,42 +280,22 @@ source flow/eco/spares.tcl
 # with every start cell and every spare locked, and the legalizer finds their sites. The
 # start cells and the nets that the patch left alone are held, since the placer's own
 # design repair would otherwise buffer them.
-set locked {}
 set held_cells {}
 set touched [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $eco_places [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
-    continue
-  }
-  lappend held_cells [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    eco_add_nets touched $inst
+  } else {
+    lappend held_cells [$inst getName]
   }
 }
-set held_nets {}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
-    lappend held_nets [$net getName]
-  }
-}
-set_dont_touch [get_cells $held_cells]
-set_dont_touch [get_nets $held_nets]
+set hold [eco_hold $held_cells $touched]
 global_connect
 estimate_parasitics -placement
 global_placement -incremental -timing_driven -density 0.65
 detailed_placement
-unset_dont_touch [get_cells $held_cells]
-unset_dont_touch [get_nets $held_nets]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_free $hold
+eco_unlock $hold
 check_placement
 
 # MARKS

@@ -48,19 +48,19 @@ $(ECO)/patch.tcl: $(ECO)/patch.sha
 	python3 scripts/eco_patch.py $(ECO)/1_synth.v --released $(TOP)/1_synth.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) --tcl $@
 
 $(ECO)/1_patch.sha: $(ECO)/patch.tcl $(TOP)/9_eco.odb FORCE
-	@scripts/stamp.sh $@ $(ECO)/patch.tcl $(TOP)/9_eco.sha flow/eco/1_patch.tcl flow/eco/spares.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+	@scripts/stamp.sh $@ $(ECO)/patch.tcl $(TOP)/9_eco.sha flow/eco/1_patch.tcl flow/eco/spares.tcl flow/eco/common.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
 
 $(ECO)/1_patch.odb: $(ECO)/1_patch.sha
 	$(call stage,ECO_START=$(TOP)/9_eco.odb ECO_START_SPEF=$(TOP)/8_final.spef $(ROUTER_RUN) flow/eco/1_patch.tcl,ECO patch and spares,$(ECO)/1_patch.log)
 
 $(ECO)/2_route.sha: $(ECO)/1_patch.odb FORCE
-	@scripts/stamp.sh $@ $(ECO)/1_patch.sha flow/eco/2_route.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+	@scripts/stamp.sh $@ $(ECO)/1_patch.sha flow/eco/2_route.tcl flow/eco/common.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
 
 $(ECO)/2_route.odb: $(ECO)/2_route.sha
 	$(call stage,$(ROUTER_RUN) flow/eco/2_route.tcl,ECO repair and route,$(ECO)/2_route.log)
 
 $(ECO)/3_fix.sha: $(ECO)/2_route.odb FORCE
-	@scripts/stamp.sh $@ $(ECO)/2_route.sha flow/eco/3_fix.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+	@scripts/stamp.sh $@ $(ECO)/2_route.sha flow/eco/3_fix.tcl flow/eco/common.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
 
 $(ECO)/3_fix.odb: $(ECO)/3_fix.sha
 	$(call stage,$(ROUTER_RUN) flow/eco/3_fix.tcl,ECO repair on routed wires,$(ECO)/3_fix.log)

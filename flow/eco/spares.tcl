@@ -1,16 +1,8 @@
+# Sourced by the patch stage, after flow/eco/common.tcl.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sync_first {_sync\.sync_q\\?\[0\\?\]}  ;# database names keep the escapes of the netlist
 set chain_limit 1200
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 # The root of a clock net is the port, mux or other cell above the tree's buffers,
 # inverters and clock gates, and a flop is gated when a clock gate lies on the way.
@@ -20,7 +12,7 @@ proc clock_source {net} {
     if {[llength [$net getBTerms]]} {
       return [list [[lindex [$net getBTerms] 0] getName] $gated]
     }
-    set driver [net_driver $net]
+    set driver [eco_driver $net]
     if {$driver eq ""} {
       return [list [$net getName] $gated]
     }
@@ -56,7 +48,7 @@ proc top_chain {port} {
         return [list [$bterm getName] [lreverse $flops]]
       }
     }
-    set driver [net_driver $net]
+    set driver [eco_driver $net]
     if {$driver eq ""} {
       error "spares: scan path to $port is open at net [$net getName]"
     }
