@@ -18,7 +18,8 @@ def main():
     arguments = parser.parse_args()
 
     swept = sorted(read_names(arguments.swept))
-    registers = sorted(name for name, master in (line.split()[:2] for line in open(arguments.added) if line.strip())
+    # The database escapes the brackets of a register's name; the table gives the netlist's name.
+    registers = sorted(name.replace('\\', '') for name, master in (line.split()[:2] for line in open(arguments.added) if line.strip())
                        if re.match(r'SDF', master))
     spare_flops = sorted(line.split()[0] for line in open(arguments.spares)
                          if line.strip() and not line.startswith('#') and len(line.split()) > 1 and line.split()[1].startswith('SDF'))

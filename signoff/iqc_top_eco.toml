@@ -11,10 +11,20 @@ gds = "build/eco/final.gds"
 
 # ECO GOALS
 # The patch adds the changed registers' cones, the repair's buffers and the spares, and
-# sweeps the released gates of the old cones. No start cell may move.
+# sweeps the released gates of the old cones. Every start cell is locked and held, so none
+# may move or change its cell. Hold keeps most of the released top's margin. The run
+# record of the ECO gives the reasons for each bound.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 [[goal]]
 figure = "cells_added"

@@ -63,7 +63,10 @@ foreach entry $eco_registers {
   if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> edge size vt]} {
     error "eco: $name is a $master, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt] $name]
+  # The database keeps a netlist name's brackets escaped, as the released registers have
+  # them; unescaped, the timer reads the name as a bus bit and misses its parasitics.
+  set db_name [string map {[ \\[ ] \\]} $name]
+  set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt] $db_name]
   lappend added_registers $inst
 }
 

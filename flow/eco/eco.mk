@@ -79,6 +79,12 @@ $(ECO)/route.png: $(ECO)/final.def flow/top/picture.tcl
 	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set in tools/tools.mk))
 	PICTURE_DEF=$(ECO)/final.def PICTURE=$(abspath $@) PICTURE_WIRES=1 $(PICTURE_RUN) flow/top/picture.tcl > $(ECO)/picture_route.log 2>&1
 
+# The patch's cells and the spares, highlighted over the area of the patch.
+$(ECO)/cells.png: $(ECO)/final.def flow/eco/picture.tcl
+	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set in tools/tools.mk))
+	PICTURE_DEF=$(ECO)/final.def PICTURE=$(abspath $@) PICTURE_ADDED=$(ECO)/added.txt PICTURE_SPARES=$(ECO)/spares.txt \
+	  $(PICTURE_RUN) flow/eco/picture.tcl > $(ECO)/picture_cells.log 2>&1
+
 eco-rtl: $(ECO)/rtl/patched
 eco-bench: $(ECO)/tb/patched
 eco-synth: $(ECO)/1_synth.v
@@ -87,7 +93,7 @@ eco-route: $(ECO)/2_route.odb
 eco-fix: $(ECO)/3_fix.odb
 eco-final: $(ECO)/9_eco.odb
 eco-gds: $(ECO)/final.gds
-eco-picture: $(ECO)/route.png
+eco-picture: $(ECO)/route.png $(ECO)/cells.png
 eco: eco-gds eco-bench eco-picture
 
 clean-eco:
