@@ -220,8 +220,8 @@ ci:
 # Every level from its own checkout, outside CI.
 # The lane is judged before the top, whose levels check reads the lane's run. The own
 # checks, the hand-off set and the generated records follow, then the release 1.1 ECO's
-# sign-off and its own checks, and every step runs even when an earlier one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
-# change that moves the figures.
+# sign-off and its own checks, and every step runs even when an earlier one fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 signoff: lane top eco

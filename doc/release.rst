@@ -1,14 +1,40 @@
+Release notes
+=============
+
+Each release is named by the commit that ``make signoff`` built and signed off from a clean
+checkout with an empty build folder. Both releases build from the same repository: ``make
+top`` and ``make handoff`` give 1.0, and ``make eco`` and ``make eco-checks`` give 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the output clip flags: the ``CLIP`` register at 0x0024 (W1C, one bit for
+each lane that reached full scale), ``STATUS`` bit 6 ``clip`` (read only, the OR of
+``CLIP``), ``IRQ_EN`` bit 6, and the revision in ``ID`` bits 19 to 16, which reads 1 (see
+the *IQC specification*, section "Output clip flags", and the *IQC interface*, section
+"Clip flags"). It is an ECO on the released 1.0 top: the changed registers' logic is
+brought into the 1.0 top's ECO database from the synthesized 1.1 RTL, the gates that lost
+their loads are swept, and 556 spare cells (1.04% of the top's standard-cell area) are
+placed in groups near each unit, with 64 spare scan flops in the clk_dsp chains. The
+lanes, the ports, the pins, the outline, the place of every 1.0 cell and the clock tree
+are those of 1.0. The RTL and bench changes are patches on 1.0 (``eco/``), and the ECO
+stages are ``flow/eco``.
+
+@@RELEASE11@@
+
 Release 1.0
-===========
+-----------
 
-Release 1.0 of Gampaha-IQC is tagged ``v1.0``. Its layouts, bench and constraints are
-those of commit ``ef400b6``, which ``make signoff`` built and signed off from a clean
-checkout with an empty build folder (runs 11a and 11b). The commits after it renew the
-sign-off figures, the generated records, the pictures and the documents, and change
-nothing that the layouts or the bench are made from.
+Release 1.0 is commit ``ef400b6``. The release notes of 1.0 named a tag ``v1.0``; this
+repository carries no tags, so the commit names the release. Its layouts, bench and
+constraints are those of that commit, which ``make signoff`` built and signed off from a
+clean checkout with an empty build folder (runs 11a and 11b). The commits after it leave
+the 1.0 layouts as they were: ``make top`` still gives the final DEF and netlist of run 11
+byte for byte (run 13 and run 14). Release 1.0 lacks the clip flags and the spare cells,
+and its ``ID`` reads revision 0.
 
-Sign-off
---------
+Sign-off of 1.0
+~~~~~~~~~~~~~~~
 
 ::
 
@@ -33,8 +59,8 @@ the lane and of the top with its lanes, the top's abstract check and the schedul
 The lock check passed in the working checkout at ``ef400b6``. CI passed at that commit.
 The record of the run, with lines from the reports, is ``runs/11_release.rst``.
 
-Hand-off set
-------------
+Hand-off set of 1.0
+~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes the set into ``build/handoff`` from the released databases: the top
 GDS with its lanes, the top's LEF, netlist and SPEF, its timing models at SS, TT and FF in
@@ -55,8 +81,8 @@ From the manifest of run 11:
 The GDS carries the date of the merge, so a rebuild gives another checksum for it, while
 the netlist and the DEF it is made from are reproduced byte for byte.
 
-Open items
-----------
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
 - Two mutants of the whole top (``sum_ready`` inverted in the engine sequencer, line 162,
   and ``ld_first_q[0]`` stuck at 0 in the tap banks, line 37) and two control mutants

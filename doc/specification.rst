@@ -12,7 +12,9 @@ and the lanes switch to it on a frame strobe.
 The design runs at 1.0625 GHz (941.2 ps) in ASAP7 and has two levels: ``iqc_lane``, a
 hardened partition placed eight times, and ``iqc_top``. Ports, registers and memory
 windows are listed in the interface document (*IQC interface*). This document gives the
-function, the number formats, the pipeline and the behaviour at resets.
+function, the number formats, the pipeline and the behaviour at resets. It describes
+release 1.1; release 1.0 lacks the output clip flags (section "Output clip flags") and
+reads revision 0 in ``ID``.
 
 Parameters
 ----------
@@ -104,6 +106,20 @@ top              DAC output register                                        9
 A vector presented at the sample port with the rising edge n appears at ``dac_data``
 after rising edge n + 8, so it is seen at the port for the cycle that starts with edge
 n + 8 and the latency is 9 cycles. It does not depend on valid, taps or mode.
+
+Output clip flags
+-----------------
+
+Release 1.1 flags each lane whose corrected output reaches full scale, since a clipped DAC
+input spoils the next fit, which works from the captured DAC input, and shows that a tap
+set over-corrects. An event of lane k is a sample whose I or Q is the most negative or the
+most positive 12-bit code (0x800 or 0x7FF) at the moment it is loaded into the DAC output
+register. The event is judged on the lane's output under that register's own load
+condition, so samples that drain from the lanes while ``dac_data`` is held at zero, during
+and after a ``rst_dsp_n``, are no events. Each event sets bit k of ``CLIP``, which firmware
+clears by writing 1; an event in the cycle of the clear leaves the bit set. ``STATUS.clip``
+is the OR of ``CLIP`` and can drive ``irq`` through ``IRQ_EN`` bit 6. The register map and
+timing are in the *IQC interface*, section "Clip flags". Release 1.0 has none of this.
 
 Tap sets and the swap
 ---------------------
