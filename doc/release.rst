@@ -14,7 +14,7 @@ each lane that reached full scale), ``STATUS`` bit 6 ``clip`` (read only, the OR
 the *IQC specification*, section "Output clip flags", and the *IQC interface*, section
 "Clip flags"). It is an ECO on the released 1.0 top: the changed registers' logic is
 brought into the 1.0 top's ECO database from the synthesized 1.1 RTL, the gates that lost
-their loads are swept, and 556 spare cells (1.04% of the top's standard-cell area) are
+their loads are swept, and 556 spare cells (70.5 um2, about 1% of the top's standard-cell area) are
 placed in groups near each unit, with 64 spare scan flops in the clk_dsp chains. The
 lanes, the ports, the pins, the outline, the place of every 1.0 cell and the clock tree
 are those of 1.0. The RTL and bench changes are patches on 1.0 (``eco/``), and the ECO

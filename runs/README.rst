@@ -37,6 +37,10 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 10c both  routed, partial sign-off -1.3 ps  -3.7 ps  +8.2 ps 0        0            ``10_closure.rst``
 11a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``11_release.rst``
 11b top   whole sign-off, PASS     +43.2 ps 0        +8.0 ps 0        0   6,801    ``11_release.rst``
+12  top   port arrivals, trace                                                     ``12_port_reference.rst``
+13a top   1.1 ECO, flow timer      +2.8 ps  0        +8.3 ps 0        0            ``13_eco.rst``
+13b top   1.1 ECO, whole sign-off  +10.5 ps 0        +8.0 ps 0        0   6,996    ``13_eco.rst``
+@@ROWS14@@
 === ===== ======================== ======== ======== ======= ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane, and the top placed and routed
