@@ -45,7 +45,8 @@ file                              content                                      w
 ``iqc_lane_{ss,tt,ff}.lib``       lane timing model, functional mode           ``make lane`` (lane views), copied
 ``iqc_lane_shift_{ss,tt,ff}.lib`` lane timing model, scan shift mode           ``make lane`` (lane views), copied
 ``iqc_lane_{ss,tt,ff}.spef``      parasitics of the lane                       ``make lane`` (lane views), copied
-``schedule.rst``                  skew schedule record                         ``runs/schedule.rst``, copied
+``schedule.rst``                  skew schedule record                         ``runs/schedule.rst`` (1.0) or the
+                                                                               ECO's ``make schedule`` (1.1), copied
 ``hold_share.txt``                hold-cell share of each level                ``scripts/hold_share.tcl``
 ``MANIFEST``                      size, sha256 and writer of each file         ``make handoff``
 ================================= ============================================ =====================================

@@ -6,6 +6,7 @@
 # content of their inputs changes, and copies are refreshed when they differ.
 HANDOFF ?= build/handoff
 HANDOFF_LEVEL ?= $(TOP)
+HANDOFF_SCHEDULE ?= runs/schedule.rst
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
@@ -91,7 +92,7 @@ $(HANDOFF_LANE_SPEFS): $(HANDOFF)/iqc_lane_%.spef: FORCE
 	$(call handoff_copy,$(LANE)/views_$*.spef)
 
 $(HANDOFF)/schedule.rst: FORCE
-	$(call handoff_copy,runs/schedule.rst)
+	$(call handoff_copy,$(HANDOFF_SCHEDULE))
 
 # MANIFEST
 # Each file with its size, its sha256 and what wrote it, after the databases it came from.
@@ -129,7 +130,7 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	    entry $(HANDOFF)/iqc_lane_shift_$$corner.lib "copy of $(LANE)/iqc_lane_shift_$$corner.lib (flow/lane/views.tcl)"; \
 	    entry $(HANDOFF)/iqc_lane_$$corner.spef "copy of $(LANE)/views_$$corner.spef (flow/lane/views.tcl)"; \
 	  done; \
-	  entry $(HANDOFF)/schedule.rst "copy of runs/schedule.rst"; \
+	  entry $(HANDOFF)/schedule.rst "copy of $(HANDOFF_SCHEDULE)"; \
 	  entry $(HANDOFF)/hold_share.txt "scripts/hold_share.tcl on both source databases"; \
 	} > $@.new
 	@mv $@.new $@

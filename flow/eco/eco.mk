@@ -125,11 +125,12 @@ eco-scan-flush-fault: $(ECO)/final.v
 # The measurements, flat timing, hold classes, four-state check, scan flush, schedule
 # record and hand-off set of the released top, run on the ECO database and the patched
 # RTL, each into a folder of its own under build/eco. The hand-off set of 1.1 goes to
-# build/handoff_1.1 and takes its reference pins from the ECO sign-off, and its LEF must
-# equal 1.0's in build/handoff.
+# build/handoff_1.1, takes its reference pins from the ECO sign-off and its skew schedule
+# record from the ECO's schedule, and its LEF must equal 1.0's in build/handoff.
 ECO_LEVEL = MEASURE_LEVEL=$(ECO) MEASURE=$(ECO)/measure FLAT=$(ECO)/flat
 ECO_XPROP_FILES = $(sort $(wildcard $(ECO)/rtl/*.sv)) $(sort $(wildcard sim/*.sv)) tests/xprop/iqc_xprop_tb.sv
-ECO_HANDOFF = HANDOFF_LEVEL=$(ECO) HANDOFF=build/handoff_1.1 SIGNOFF_TIMING=build/signoff/iqc_top_eco/timing
+ECO_HANDOFF = HANDOFF_LEVEL=$(ECO) HANDOFF=build/handoff_1.1 SIGNOFF_TIMING=build/signoff/iqc_top_eco/timing \
+  HANDOFF_SCHEDULE=$(ECO)/record/schedule.rst
 
 eco-checks: $(ECO)/9_eco.odb $(ECO)/final.gds $(ECO)/rtl/patched
 	failed=0; \
