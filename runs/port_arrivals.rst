@@ -2,7 +2,7 @@
 
 Each port delay counts from the mean clock arrival at the top's own registers of its
 clock, with the lanes, SRAMs and clock gates left out, as the sign-off's port delay helper
-takes it. The figures come from flat timing of the layouts of commit ``ef400b6``
+takes it. The figures come from flat timing of the layouts of commit ``4e6a34d``
 (``make schedule-record``), one corner in each session.
 
 ========================================================== ======== ======== ========

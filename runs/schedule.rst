@@ -10,7 +10,7 @@ extracted parasitics and one corner in each session. Slack is taken in the funct
 mode, setup at SS and hold at FF.
 
 ``make schedule-record`` wrote this record with ``scripts/schedule.tcl`` and
-``scripts/schedule_record.py``, from the layouts of commit ``ef400b6`` (the top's ECO
+``scripts/schedule_record.py``, from the layouts of commit ``4e6a34d`` (the top's ECO
 database and the lane's final database, lane parasitics extracted from the routes of
 8_final, top parasitics extracted from the routes of 9_eco, clocks propagated).
 

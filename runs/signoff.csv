@@ -30,3 +30,19 @@ iqc_top,setup_slack_ns,0.04318
 iqc_top,synth_cells,26475
 iqc_top,timed_endpoints,38769
 iqc_top,wire_length_um,570283
+iqc_top_eco,bench_cycles,110435
+iqc_top_eco,bench_latency_cycles,9
+iqc_top_eco,bench_samples_per_cycle,8
+iqc_top_eco,cell_area_um2,6995.7
+iqc_top_eco,core_area_um2,63745.9
+iqc_top_eco,die_area_um2,64959.9
+iqc_top_eco,excepted_endpoints,226
+iqc_top_eco,exceptions,11
+iqc_top_eco,hold_slack_ns,0.008035
+iqc_top_eco,max_delays_ns,0.9
+iqc_top_eco,period_ns,0.941176
+iqc_top_eco,power_mw,138.145
+iqc_top_eco,setup_slack_ns,0.010462
+iqc_top_eco,synth_cells,26787
+iqc_top_eco,timed_endpoints,39046
+iqc_top_eco,wire_length_um,594000
