@@ -20,7 +20,80 @@ lanes, the ports, the pins, the outline, the place of every 1.0 cell and the clo
 are those of 1.0. The RTL and bench changes are patches on 1.0 (``eco/``), and the ECO
 stages are ``flow/eco``.
 
-@@RELEASE11@@
+Release 1.1 is commit ``4e6a34d``, which ``make signoff`` built and signed off from a clean
+checkout with an empty build folder (runs 14a, 14b and 14c). Its hand-off set is that of
+commit ``53831cd``, which makes the set carry the ECO's own skew schedule record instead
+of 1.0's; ``make eco-checks`` passed again at that commit on the same build. The commits
+after ``4e6a34d`` renew the records, the pictures and the documents, and change nothing
+that the layouts or the bench are made from. Every own check passed in the same run: the
+clock budgets, the hold-cell and SLVT shares, flat timing with its port paths, the hold
+classes, the four-state check, the scan flush of the ECO netlist, the frozen table, the
+schedule record, the hand-off abstract check and the comparison of the 1.1 LEF with
+1.0's. The record of the run is ``runs/14_signoff.rst``, and that of the ECO stages
+``runs/13_eco.rst``.
+
+Sign-off of 1.1
+~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF PASS iqc_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iqc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS iqc_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+================================== ==================== ====================
+figure                             1.0 (run 14b)        1.1 (run 14c)
+================================== ==================== ====================
+setup at SS                        +43.2 ps             +10.5 ps
+hold at FF                         +8.0 ps              +8.0 ps
+flat timing, setup at SS           +32.0 ps             +2.8 ps
+flat timing, hold at FF            +8.3 ps              +8.3 ps
+hold cells                         6.06%                5.91%
+static IR drop                     1.15% VDD, 1.30% VSS 1.15% VDD, 1.26% VSS
+coverage, lines and branches       99.2%, 98.6%         99.2%, 98.7%
+mutants, all and control           28 of 30, 18 of 20   28 of 30, 18 of 20
+power                              137.8 mW             138.1 mW
+================================== ==================== ====================
+
+The ECO configuration (``signoff/iqc_top_eco.toml``) includes the top's limits file
+unchanged and a frozen table generated from the ECO stage's lists: the 1.0 top's final
+DEF is the start, and ports, pins, pin order, outline, placement and clock tree are kept,
+with the 1,456 swept gates and the 81 added and spare flops under ``except``. Its frozen
+figures: 3,839 cells added, 1,456 removed, none resized or moved, 8,510 nets rerouted. Its
+own goals bound cells moved (0), cells resized (0), cells added (4,000), cells removed
+(2,000) and hold slack (5 ps); the reasons are in ``runs/13_eco.rst``.
+
+Hand-off set of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-checks`` writes the 1.1 set into ``build/handoff_1.1`` from the ECO database,
+with the files of the 1.0 set. Its reference pins come from the ECO sign-off. The top's LEF
+equals 1.0's byte for byte, and ``make check-top-abstract`` passed on the set (run 14).
+The lane files are those of 1.0.
+
+From the manifest of the 1.1 set (run 14, commit ``53831cd``)::
+
+    iqc_top.gds    140937800 bytes  sha256 42357466247f438aeee4d72b1683089a6c96363e5171b661f88627a3d53026b0
+    iqc_top.v       37839003 bytes  sha256 409124616645dd31ef47f948730f739ceb269b02d9a103053a4183aee00d7263
+    iqc_top.lef       116671 bytes  sha256 a950193a5eb3ac696fbc19cb7a4f2a88179beadee012adf7d24bed6a2af1ef08
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+- Setup is +10.5 ps in the sign-off and +2.8 ps in flat timing, against +43.2 ps and
+  +32.0 ps in 1.0. The path ends at ``u_regs.capture_row_q[4]``, a 1.0 register whose
+  data net from the address synchronizer now also feeds the patch's read logic. The
+  7.7 ps between the two timers on this path was not traced.
+- The bench cannot tell, at the ports, a clear that wins over a clip event of the same
+  bit in the same cycle from the specified behaviour (the event wins): the next sample at
+  full scale sets the bit again in the next cycle. This is listed in the bench notes.
+- The spare cells are placed and chained but not yet used; their rule of use is in the
+  *IQC integration notes*, section "Spare cells".
+- The own checks' fault cases ran on the ECO database for the scan flush and the frozen
+  table only (run 13); those of the measurements, the schedule and the abstract check ran
+  on 1.0.
+- Every open item of 1.0 below stands for 1.1 as well, but for the reference pins of the
+  hand-off constraints, which now come from the sign-off (run 12).
 
 Release 1.0
 -----------

@@ -176,5 +176,9 @@ static IR drop, VSS        1.30%                   1.26%
 mutants, all and control   28 of 30, 18 of 20      28 of 30, 18 of 20
 ========================== ======================= =======================
 
-Not run in this run: the fault cases of the own checks on the ECO database, and the
-comparison of the 1.1 LEF with 1.0's (run 14).
+Two fault cases ran on the same build. ``make eco-scan-flush-fault`` ties one link of chain
+20 low in a copy of the ECO netlist, and the flush failed on chain 20 alone ("1 of 24
+chains broken"). ``make eco-frozen-check ECO_FROZEN=`` a copy of the committed table
+without one swept gate failed ("differs from the stage's lists"). The fault cases of the
+measurements, the schedule and the abstract check were not rerun on the ECO database;
+they ran on 1.0 (run 11). The comparison of the 1.1 LEF with 1.0's ran in run 14.

@@ -40,14 +40,20 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 12  top   port arrivals, trace                                                     ``12_port_reference.rst``
 13a top   1.1 ECO, flow timer      +2.8 ps  0        +8.3 ps 0        0            ``13_eco.rst``
 13b top   1.1 ECO, whole sign-off  +10.5 ps 0        +8.0 ps 0        0   6,996    ``13_eco.rst``
-@@ROWS14@@
+14a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``14_signoff.rst``
+14b top   whole sign-off, PASS     +43.2 ps 0        +8.0 ps 0        0   6,801    ``14_signoff.rst``
+14c top   1.1 ECO, sign-off, PASS  +10.5 ps 0        +8.0 ps 0        0   6,996    ``14_signoff.rst``
 === ===== ======================== ======== ======== ======= ======== === ======== ======================
 
-The layout pictures are in ``pictures/``: the routed lane, and the top placed and routed
-(run 11). ``flat/timing_ss.rpt`` and ``flat/timing_ff.rpt`` summarize flat timing across
-the hierarchy in run 11. ``schedule.rst`` is the skew schedule record and
-``port_arrivals.rst`` the port-register arrivals, both written by ``make schedule-record``.
-``signoff.csv`` holds the figures that the sign-off command records and compares.
+The layout pictures are in ``pictures/``: the routed lane and the top placed and routed
+(run 11); the routed 1.1 top (``eco_route.png``) and the patch's cells in green with the
+spare groups in yellow over the placed 1.1 die (``eco_cells.png``), both from run 14, whose
+layout equals run 13's. ``flat/timing_ss.rpt`` and ``flat/timing_ff.rpt`` summarize flat
+timing across the hierarchy in run 11. ``schedule.rst`` is the skew schedule record and
+``port_arrivals.rst`` the port-register arrivals, both written by ``make schedule-record``
+(run 14); ``schedule_1.1.rst`` and ``port_arrivals_1.1.rst`` are the same records of the
+1.1 top, written by ``make schedule`` within ``make eco-checks`` (run 14). ``signoff.csv``
+holds the figures that the sign-off command records and compares (run 14).
 
 RTL freeze
 ----------
@@ -56,4 +62,6 @@ The RTL was frozen at commit ``4752b7d`` (the lanes instantiated without a param
 override), after the first whole sign-off of the lane and the routed top called for no
 further RTL change. Coverage at freeze is 99.2% of lines and 98.6% of branches. Since
 then only the testbench, the constraints and the flow have changed; an RTL change now
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. Release 1.1 leaves the frozen
+RTL as it is and adds the clip flags as a patch on it (``eco/rtl.patch``), applied to a
+copy under ``build/eco``.
