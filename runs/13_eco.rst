@@ -21,7 +21,7 @@ with the sign-off parasitics of 1.0 read for the chain splice.
 ============================== ==================================================================
 stage                          result (run 13a, final layout of commit ``a4ec18b``)
 ============================== ==================================================================
-patch (``scripts/eco_patch.py``) 45 changed registers: 28 released (``ack_rdata_q[23:0]``,
+patch                          ``scripts/eco_patch.py``: 45 changed registers, 28 released (``ack_rdata_q[23:0]``,
                                ``target_q[2:0]``, ``irq_q``) keep their cells and get new cones,
                                17 added (``clip_q[7:0]``, ``clip_event_q[7:0]``, ``irq_en_q[6]``);
                                1,080 gates brought in from the synthesized netlist
