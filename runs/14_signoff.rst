@@ -19,7 +19,9 @@ sha256 (top ``final.def`` e056b6e4cf9e9bd9..., ``final.v`` 8489c8199276808d..., 
     SIGNOFF PASS iqc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS iqc_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-The lock check has nothing to compare in a clean clone.
+The lock check has nothing to compare in a clean clone. Run alone in the working checkout
+at commit ``8ebe640`` (``signoff run signoff/NAME.toml --only lock``), it passed for all
+three configurations (2, 2 and 1 items).
 
 Sign-off figures
 ----------------
