@@ -34,8 +34,9 @@ spares                         556 cells of 70.5 um2 in groups near the 12 units
 placement                      timing-driven incremental placement of the new cells, every start
                                cell and spare locked; largest move in legalization 29.9 um
 repair on estimated wires      worst setup from -727.9 ps (``ack_rdata_q[10]``, the read mux
-                               that synthesis gives as a long chain) to met with the 12 ps margin;
-                               570 buffers, 342 removed, 268 cones rebuilt; 2 hold buffers
+                               that synthesis gives as a long chain) to no failing endpoint in the
+                               repair's own table, which aims for a 12 ps margin; 570 buffers,
+                               342 removed, 268 cones rebuilt; 2 hold buffers
 route                          5,039 nets of the patch rerouted, 0 violations; router's timer:
                                setup -11.7 ps, hold +8.3 ps
 repair on routed wires         12 cells new or resized (3 resized, 9 hold buffers), 24 nets
