@@ -207,8 +207,8 @@ Spare cells
 -----------
 
 Release 1.1 places 556 spare cells, 70.5 um2: 1.04% of the top's standard-cell area when
-they were placed (taps and fill aside) and 0.98% of the final 1.1 area (run 13a). They lie in
-twelve groups near the units that they serve, so that the next change can be made in
+they were placed (taps and fill aside) and 0.98% of the final 1.1 area (run 13a). They lie
+in twelve groups near the units that they serve, so that the next change can be made in
 metal alone. Each group holds whole sets of 17 cells (all RVT): two INVx1, INVx2, BUFx2,
 BUFx4, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AO22x1, OA22x2, XOR2x1, HB4xp67 (a hold
 delay cell) and two SDFHx1 scan flops, with one TIELOx1 per group.
