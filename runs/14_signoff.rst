@@ -144,7 +144,9 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of ``528497f`` (``4e6a34d`` with one commit to
-``tools/README.rst``), with an empty HOME and a bare PATH, passed in 1,105 s.
+``tools/README.rst``), with an empty HOME and a bare PATH, passed in 1,105 s, and again in
+a fresh clone of ``4c0f58f`` (with the hand-off fix and the records of this run) in
+1,161 s.
 
 Not checked
 -----------
