@@ -47,8 +47,9 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 
 The layout pictures are in ``pictures/``: the routed lane and the top placed and routed
 (run 11); the routed 1.1 top (``eco_route.png``) and the patch's cells in green with the
-spare groups in yellow over the placed 1.1 die (``eco_cells.png``), both from run 14, whose
-layout equals run 13's. ``flat/timing_ss.rpt`` and ``flat/timing_ff.rpt`` summarize flat
+spare groups in yellow over the placed 1.1 die (``eco_cells.png``), from run 14's layout,
+which equals run 13's; the second was drawn again in the working checkout after the
+picture script was made to find the 17 added registers, whose escaped names it had lost. ``flat/timing_ss.rpt`` and ``flat/timing_ff.rpt`` summarize flat
 timing across the hierarchy in run 11. ``schedule.rst`` is the skew schedule record and
 ``port_arrivals.rst`` the port-register arrivals, both written by ``make schedule-record``
 (run 14); ``schedule_1.1.rst`` and ``port_arrivals_1.1.rst`` are the same records of the

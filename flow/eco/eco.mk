@@ -79,7 +79,7 @@ $(ECO)/route.png: $(ECO)/final.def flow/top/picture.tcl
 	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set in tools/tools.mk))
 	PICTURE_DEF=$(ECO)/final.def PICTURE=$(abspath $@) PICTURE_WIRES=1 $(PICTURE_RUN) flow/top/picture.tcl > $(ECO)/picture_route.log 2>&1
 
-# The patch's cells and the spares, highlighted over the area of the patch.
+# The patch's cells and the spares, highlighted over the placed die.
 $(ECO)/cells.png: $(ECO)/final.def flow/eco/picture.tcl
 	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set in tools/tools.mk))
 	PICTURE_DEF=$(ECO)/final.def PICTURE=$(abspath $@) PICTURE_ADDED=$(ECO)/added.txt PICTURE_SPARES=$(ECO)/spares.txt \

@@ -1,8 +1,10 @@
 # ECO PICTURE
 # The placed ECO database over the whole die, with the patch's cells (added.txt) in the
 # first highlight colour (green) and the spare cells (spares.txt) in the second (yellow).
-# Routing is hidden. Patch cells that the repair later replaced are
-# counted and left out.
+# Routing is hidden. Patch cells that the repair later replaced are counted and left out.
+# Only lines that give a cell and its kit master count, so the summary rows of
+# spares.txt are skipped, and a name is taken as the list gives it, with the database's
+# escapes, which Tcl list parsing would strip.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/common/lef.tcl
 read_lef $::env(LANE_LEF)
@@ -23,8 +25,7 @@ set gone 0
 foreach {list group} [list $::env(PICTURE_ADDED) 0 $::env(PICTURE_SPARES) 1] {
   set in [open $list]
   foreach line [split [read $in] \n] {
-    set name [lindex $line 0]
-    if {$name eq "" || [string index $name 0] eq "#"} {
+    if {![regexp {^(\S+)\s+\S+_ASAP7_75t_\S+} $line -> name]} {
       continue
     }
     set inst [$block findInst $name]
