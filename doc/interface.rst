@@ -72,8 +72,8 @@ address  name         type  fields
 0x0000   ``ID``       RO    19 to 16: revision; 15 to 8: SETS; 7 to 0: TAPS
 0x0004   ``LOAD``     RW    31: start (write 1); 30: busy (read); 29: swap pending (read);
                             4 to 0: set
-0x0008   ``CAPTURE``  RW    31: start (write 1); 30: busy (read); 1: complete (read);
-                            0: invalid (read)
+0x0008   ``CAPTURE``  RW    31: start (write 1); 30: busy (read); 2: clipped (read);
+                            1: complete (read); 0: invalid (read)
 0x000C   ``LB_DELAY`` RW    7 to 0: loopback start delay in clk_obs cycles
 0x0010   ``FIT``      RW    31: start (write 1); 30: busy (read); 20 to 16: set;
                             3 to 0: mu_shift
@@ -87,9 +87,19 @@ address  name         type  fields
  to 0x5C ``DC7``            0x40 + 4k
 ======== ============ ===== ==========================================================
 
-``ID`` reads 0x0001_1A06 at TAPS = 6. The revision is 1 in release 1.1 and 0 in release
-1.0, which has no ``CLIP`` register and no ``STATUS.clip`` or ``IRQ_EN`` bit 6 (they read
-zero there and ``CLIP`` is refused with ``pslverr``).
+``ID`` reads 0x0002_1A06 at TAPS = 6. The revision is 2 in release 1.2, 1 in release 1.1
+and 0 in release 1.0. Release 1.1 has no ``CAPTURE.clipped`` (bit 2 reads zero) and its
+bit 0 reads the loopback capture's invalid mark alone. Release 1.0 also has no ``CLIP``
+register and no ``STATUS.clip`` or ``IRQ_EN`` bit 6 (they read zero there and ``CLIP`` is
+refused with ``pslverr``).
+
+``CAPTURE.invalid`` (bit 0) is set when the loopback capture is invalid or
+``CAPTURE.clipped`` is set. ``CAPTURE.clipped`` (bit 2) is set when the capture stored a
+vector with a full-scale code of any lane in any of its rows 0 to 127 (specification,
+section "Clipped captures"); it is read only, clears with ``rst_dsp_n`` and in the cycle
+that loads the next capture's row 0, and may read set while the capture is still busy.
+Only the vector at ``dac_data`` in the cycle two edges after the start's write (row 0)
+and the 127 after it count.
 A ``LOAD`` or ``FIT`` start with a set of SETS or more sets the unit's error bit in
 ``STATUS`` and does nothing else. A start bit written while the unit is busy sets the
 unit's error bit in ``STATUS`` and is
@@ -140,6 +150,14 @@ capture reads: engine and APB     engine first; during the lag search the engine
 ``CLIP`` clear and a clip of the  the bit stays set
 same bit in one cycle
 capture start during a capture    restarts both captures from row 0
+capture start during a capture    restarts; ``CAPTURE.clipped`` clears in the cycle that
+that has clipped                  loads row 0 (set again if row 0 clips), so it reads set
+                                  until then and the restarted capture counts only its own
+                                  rows
+clip in a restart's first cycles  the two vectors that the old capture still writes after
+                                  the start never set ``CAPTURE.clipped``; a clip on the new
+                                  row 0 does
+fit start on a clipped capture    refused, ``fit_err``; no tap changes
 capture start during a fit        refused, ``capture_err``
 fit start during a capture        refused, ``fit_err``
 APB access during ``rst_dsp_n``   ends with ``pslverr`` while the APB side sees the reset (see

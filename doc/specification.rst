@@ -169,6 +169,38 @@ A write of ``CAPTURE`` with bit 31 set starts both captures. The DAC-input captu
 banks (bank b holds bits 64b+63 to 64b). Row 0 is the vector at ``dac_data`` in the
 cycle that starts two rising edges after the edge that performs the register write.
 
+Clipped captures
+----------------
+
+Release 1.2 marks a DAC-input capture that stored a full-scale code, since the engine
+fits the inverse from the captured DAC input and a clipped row gives a wrong fit. In
+release 1.1 firmware can only guess this from ``CLIP``, which may have been set before
+the capture or by a sample that was never stored.
+
+The flag ``clipped`` says that the current capture stored, in any of its rows 0 to 127,
+a vector with a clip event: a vector whose I or Q of any lane is 0x800 or 0x7FF, judged as
+for the output clip flags, at the DAC output register's load (the OR of the eight lanes'
+events, which are loaded on the same edge as ``dac_data``). A vector counts only when it
+is written as a row of the current capture: the vector of the cycle that loads row 0,
+and each vector loaded while the capture writes, except the one after row 127, which is
+never written. The flag is cleared by ``rst_dsp_n`` and in the cycle that loads row 0,
+where an event on row 0 sets it again. On a restart, the capture still writes two
+vectors into the old rows before row 0 is loaded; they never count, since the clear
+comes after them.
+
+Every stored row counts, although a fit reads only rows 2 to 125 (samples 16 to 1007,
+section "Calibration engine"): a clip in rows 0, 1, 126 or 127 refuses a fit that none of
+its terms would have used. The rule needs no row compare, which suits a change made with
+spare cells alone (release 1.2 is a metal-only change of release 1.1), and a capture
+whose edges reach full scale is unlikely to be clean in its middle.
+
+The capture is invalid when the loopback capture is invalid (section "Loopback
+capture") or ``clipped`` is set. ``CAPTURE`` bit 0 reads that OR and bit 2 reads
+``clipped`` alone, and a fit start on an invalid capture is refused with
+``STATUS.fit_err``. ``CLIP``, ``STATUS.clip`` and ``IRQ_EN`` bit 6 behave as in release
+1.1. ``ID`` reads revision 2. The register map and the outcomes of a start meeting a
+clip are in the *IQC interface*, sections "Registers" and "Shared resources".
+
 Loopback capture
 ----------------
 
@@ -195,7 +227,8 @@ Calibration engine
 
 A write of ``FIT`` with bit 31 set starts a fit of set ``FIT.set`` with step
 ``FIT.mu_shift`` (0 to 15). The engine refuses to start, and sets ``STATUS.fit_err``,
-while a capture runs or when the last capture is incomplete or invalid.
+while a capture runs or when the last capture is incomplete or invalid (in release 1.2
+also when it is clipped, section "Clipped captures").
 
 Let d[n] be DAC-input capture sample n (row n div 8, sample n mod 8) and u[n] the
 loopback sample n, for n = 0 to 1023.
