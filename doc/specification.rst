@@ -13,8 +13,9 @@ The design runs at 1.0625 GHz (941.2 ps) in ASAP7 and has two levels: ``iqc_lane
 hardened partition placed eight times, and ``iqc_top``. Ports, registers and memory
 windows are listed in the interface document (*IQC interface*). This document gives the
 function, the number formats, the pipeline and the behaviour at resets. It describes
-release 1.1; release 1.0 lacks the output clip flags (section "Output clip flags") and
-reads revision 0 in ``ID``.
+release 1.2. Release 1.1 lacks the clipped-capture flag (section "Clipped captures") and
+reads revision 1 in ``ID``, and release 1.0 also lacks the output clip flags (section
+"Output clip flags") and reads revision 0.
 
 Parameters
 ----------

@@ -188,11 +188,24 @@ def correlated_start(seed):
     return fields, row
 
 
-def fit_case(name, start, gain, delay, mu_shift):
-    fields, row = start
+def inside_start(seed, level):
+    """Correlated taps under a row of +-level, and DC words that put every DAC rail one code inside full scale."""
+    fields, row = correlated_start(seed)
+    row = np.sign(row) * level
     vectors = np.repeat(row[None], 3, axis=0)
-    d_row = iqc.filter_vectors(vectors, np.ones(3, dtype=bool), iqc.convert_taps(fields),
+    plain = iqc.filter_vectors(vectors, np.ones(3, dtype=bool), iqc.convert_taps(fields),
                                np.zeros((iqc.LANES, 2), dtype=np.int64))[0]
+
+    # DC adds whole codes after the rounding, so it moves each rail by exactly its own value.
+    target = np.where(row > 0, 2046, -2047)
+    return fields, row, target - plain
+
+
+def fit_case(name, start, gain, delay, mu_shift):
+    fields, row = start[0:2]
+    dc = start[2] if len(start) > 2 else np.zeros((iqc.LANES, 2), dtype=np.int64)
+    vectors = np.repeat(row[None], 3, axis=0)
+    d_row = iqc.filter_vectors(vectors, np.ones(3, dtype=bool), iqc.convert_taps(fields), dc)[0]
 
     # the loopback row is the channel output, delayed by whole samples within the period
     u_row = np.roll(channel.loopback(d_row, gain, FIT_RAILS, FIT_IMAGE), delay, axis=0)
@@ -201,7 +214,7 @@ def fit_case(name, start, gain, delay, mu_shift):
     gain_word = iqc.pack_gain(channel.gain_word_fields(gain))
     words = [iqc.pack_tap_word(f) for f in fields.reshape(-1, 4).tolist()]
     new_words, lag = iqc.fit_words(words, d, u, gain_word, mu_shift)
-    return {
+    files = {
         name + "/smp_row.hex": vector_lines([row]),
         name + "/d_row.hex": vector_lines([d_row]),
         name + "/u_row.hex": vector_lines([u_row]),
@@ -211,6 +224,9 @@ def fit_case(name, start, gain, delay, mu_shift):
         name + "/expected_lag.hex": iqc.hex_lines([iqc.lag_field(lag)], 8),
         name + "/expected_words.hex": iqc.hex_lines(new_words, 64),
     }
+    if len(start) > 2:
+        files[name + "/dc.hex"] = iqc.hex_lines([iqc.pack_dc_word(x) for x in dc.tolist()], 24)
+    return files
 
 
 # WORD MAP
@@ -244,6 +260,7 @@ def build():
     files.update(fit_case("fit", drift_start(3, 1800), channel.polar(0.5, 40.0), 3, 6))
     files.update(fit_case("fit2", drift_start(5, 700), channel.polar(2.0, -20.0), 6, 3))
     files.update(fit_case("fit3", correlated_start(11), channel.polar(0.5, 40.0), 4, 8))
+    files.update(fit_case("fit4", inside_start(11, 170), channel.polar(0.5, 48.0), 4, 8))
     files.update(wordmap_case())
     files.update(workload_case())
     return files
