@@ -203,12 +203,16 @@ check-floorplan-fault: $(LANE)/5_place.odb
 	grep '^FAIL m6_tracks' $(LANE)/fault_check.log
 
 # CONTINUOUS INTEGRATION
-# CI stops at placement, so the top is built on the lane's placement-stage views.
+# Every release's bench runs on its own RTL; mutants and coverage run on the current
+# release, 1.2, whose bench is the most complete. CI stops at placement, so the top is
+# built on the lane's placement-stage views.
 ci: export LANE_VIEWS_FROM := place
 ci:
-	signoff run signoff/iqc_top.toml -j 4 --only lock,design,bench,mutants,coverage
+	signoff run signoff/iqc_top.toml -j 8 --only lock,design,bench
 	$(MAKE) eco-rtl eco-bench
-	signoff run signoff/iqc_top_eco.toml -j 4 --only lock,design,bench --out build/signoff/iqc_top_eco_ci
+	signoff run signoff/iqc_top_eco.toml -j 8 --only lock,design,bench --out build/signoff/iqc_top_eco_ci
+	$(MAKE) metal-rtl metal-bench
+	signoff run signoff/iqc_top_metal.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/iqc_top_metal_ci
 	$(MAKE) lane-place
 	$(MAKE) lane-equivalence
 	$(MAKE) lane-early
@@ -219,21 +223,24 @@ ci:
 # SIGN-OFF
 # Every level from its own checkout, outside CI.
 # The lane is judged before the top, whose levels check reads the lane's run. The own
-# checks, the hand-off set and the generated records follow, then the release 1.1 ECO's
-# sign-off and its own checks, and every step runs even when an earlier one fails.
+# checks of release 1.0, its hand-off set and the generated records follow, then the
+# sign-off and own checks of the 1.1 ECO and of the 1.2 metal-only ECO, whose checks
+# write the 1.1 and 1.2 hand-off sets. Every step runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: lane top eco
+signoff: lane top eco metal
 	failed=0; \
 	signoff run signoff/iqc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in measure-lane measure-top measure-flat hold-classes xprop lane-scan-flush top-scan-flush \
-	  handoff check-top-abstract schedule-record; do \
+	  handoff-1.0 check-top-abstract-1.0 schedule-record; do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
 	signoff run signoff/iqc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
+	signoff run signoff/iqc_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) metal-checks || failed=1; \
 	exit $$failed
 
 clean-lane:
@@ -247,3 +254,4 @@ FORCE:
 -include scripts/record.mk
 -include flow/handoff.mk
 -include flow/eco/eco.mk
+-include flow/metal/metal.mk

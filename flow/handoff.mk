@@ -1,12 +1,16 @@
-.PHONY: handoff check-top-abstract check-top-abstract-fault
+.PHONY: handoff handoff-1.0 handoff-1.1 check-top-abstract check-top-abstract-1.0 check-top-abstract-1.1 \
+        check-top-abstract-fault
 
 # HAND-OFF SET
 # The views of both levels for chip integration, made from the released databases as they
-# stand. No rule here rebuilds a level, so run make top first. Sessions rerun when the
-# content of their inputs changes, and copies are refreshed when they differ.
-HANDOFF ?= build/handoff
-HANDOFF_LEVEL ?= $(TOP)
-HANDOFF_SCHEDULE ?= runs/schedule.rst
+# stand. No rule here rebuilds a level, so run make metal (or make top, make eco) first.
+# Sessions rerun when the content of their inputs changes, and copies are refreshed when
+# they differ. make handoff writes the set of the current release, 1.2, from the metal-only
+# ECO's database, with the reference pins of its sign-off and its own schedule record.
+HANDOFF ?= build/handoff_1.2
+HANDOFF_LEVEL ?= $(METAL)
+HANDOFF_SCHEDULE ?= $(METAL)/record/schedule.rst
+HANDOFF_TIMING = $(or $(SIGNOFF_TIMING),build/signoff/iqc_top_metal/timing)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
@@ -41,8 +45,8 @@ $(HANDOFF_WORK)/sdc_$(1)_$(2).sha: $(HANDOFF)/iqc_top.spef FORCE
 	  /opt/signoff/sdc.tcl $(call handoff_sdc,$(1)) $(call handoff_lane_lib,$(1),$(2))
 
 $(HANDOFF)/iqc_top_$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc_$(1)_$(2).sha
-	$$(call stage,$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_upper,$(2)) HANDOFF_SDC=$(call handoff_sdc,$(1)) \
-	  $$(ROUTER_RUN) flow/top/handoff_sdc.tcl,hand-off constraints $(1) $(2),$(HANDOFF_WORK)/sdc_$(1)_$(2).log)
+	$$(call stage,$(HANDOFF_ENV) SIGNOFF_TIMING=$$(HANDOFF_TIMING) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_upper,$(2)) \
+	  HANDOFF_SDC=$(call handoff_sdc,$(1)) $$(ROUTER_RUN) flow/top/handoff_sdc.tcl,hand-off constraints $(1) $(2),$(HANDOFF_WORK)/sdc_$(1)_$(2).log)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(eval $(call handoff_constraints,$(mode),$(corner)))))
 
@@ -96,7 +100,12 @@ $(HANDOFF)/schedule.rst: FORCE
 
 # MANIFEST
 # Each file with its size, its sha256 and what wrote it, after the databases it came from.
+# $(call handoff_release,TOP,ECO,METAL) picks the words that fit the level of the set.
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD) $(if $(shell git status --porcelain --untracked-files=no),(with uncommitted changes),(no changes))
+handoff_release = $(if $(filter $(METAL),$(HANDOFF_LEVEL)),$(3),$(if $(filter $(ECO),$(HANDOFF_LEVEL)),$(2),$(1)))
+HANDOFF_SOURCE = $(call handoff_release,the top's ECO stage (make top-eco),the 1.1 ECO's final stage (make eco-final),the 1.2 metal-only ECO's final stage (make metal))
+HANDOFF_GDS_SOURCE = $(call handoff_release,top GDS merge,ECO GDS merge,1.2 GDS merge)
+HANDOFF_NETLIST_SOURCE = $(call handoff_release,top ECO stage,ECO final stage,1.2 final stage)
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	@{ \
@@ -107,12 +116,12 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	    [ -f "$$1" ] || { echo "MANIFEST: $$1 is missing" >&2; exit 1; }; \
 	    printf '%-32s %11s %s %s\n' "$${1#$(HANDOFF)/}" "$$(stat -c %s $$1)" "$$(sha256sum < $$1 | cut -d' ' -f1)" "$$2"; \
 	  }; \
-	  entry $(HANDOFF_LEVEL)/9_eco.odb "source: the top's ECO stage (make top-eco)"; \
+	  entry $(HANDOFF_LEVEL)/9_eco.odb "source: $(HANDOFF_SOURCE)"; \
 	  entry $(LANE)/8_final.odb "source: the lane's final stage (make lane-final)"; \
 	  echo; \
-	  entry $(HANDOFF)/iqc_top.gds "copy of $(HANDOFF_LEVEL)/final.gds (top GDS merge)"; \
+	  entry $(HANDOFF)/iqc_top.gds "copy of $(HANDOFF_LEVEL)/final.gds ($(HANDOFF_GDS_SOURCE))"; \
 	  entry $(HANDOFF)/iqc_top.lef "flow/top/handoff_abstract.tcl"; \
-	  entry $(HANDOFF)/iqc_top.v "copy of $(HANDOFF_LEVEL)/final.v (top ECO stage)"; \
+	  entry $(HANDOFF)/iqc_top.v "copy of $(HANDOFF_LEVEL)/final.v ($(HANDOFF_NETLIST_SOURCE))"; \
 	  entry $(HANDOFF)/iqc_top.spef "flow/top/handoff_abstract.tcl, one file for SS, TT and FF"; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    entry $(HANDOFF)/iqc_top_$$corner.lib "flow/top/handoff_views.tcl"; \
@@ -138,6 +147,18 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 
 handoff: $(HANDOFF)/MANIFEST
 
+# EARLIER RELEASES
+# The 1.0 set stays in build/handoff, where the later LEFs are compared with it. It names
+# the 1.0 sign-off's timing folder, because an empty SIGNOFF_TIMING gives 1.2's.
+HANDOFF_1.0 = HANDOFF=build/handoff HANDOFF_LEVEL=$(TOP) HANDOFF_SCHEDULE=runs/schedule.rst \
+  SIGNOFF_TIMING=build/signoff/iqc_top/timing
+
+handoff-1.0:
+	$(MAKE) handoff $(HANDOFF_1.0)
+
+handoff-1.1:
+	$(MAKE) handoff $(ECO_HANDOFF)
+
 # TOP ABSTRACT CHECK
 # The top's LEF, its six timing views and its netlist agree on pins, directions and size.
 HANDOFF_ABSTRACT := $(HANDOFF)/iqc_top.lef $(HANDOFF)/iqc_top.v \
@@ -145,6 +166,12 @@ HANDOFF_ABSTRACT := $(HANDOFF)/iqc_top.lef $(HANDOFF)/iqc_top.v \
 
 check-top-abstract: $(HANDOFF_ABSTRACT)
 	HANDOFF=$(HANDOFF) RESULTS=$(HANDOFF_LEVEL) $(ROUTER_RUN) scripts/check_top_abstract.tcl | tee $(HANDOFF_WORK)/check_top_abstract.log
+
+check-top-abstract-1.0:
+	$(MAKE) check-top-abstract $(HANDOFF_1.0)
+
+check-top-abstract-1.1:
+	$(MAKE) check-top-abstract $(ECO_HANDOFF)
 
 # The check must fail on an abstract whose first input pin is turned into an output.
 check-top-abstract-fault: $(HANDOFF_ABSTRACT)
