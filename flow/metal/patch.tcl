@@ -99,8 +99,11 @@ set metal_gates {
 # repair put buffers between the address synchronizers and their released trees, to carry
 # the 1.1 read mux and decode, which cost the released paths into capture_row_q 35 to 73
 # ps. The released trees go back on the synchronizers' outputs, next to those buffers.
-# Three of those buffers (rebuffer44899, rebuffer42322, rebuffer43461) are then left
-# without loads; their inputs stay where they are, so that no new wire is needed.
+# On address bit 5, the named path's start, the synchronizer then drives its released
+# tree alone, as in 1.0, and the 1.1 branch hangs behind the tree's first buffer, whose
+# output drives more easily. Four of those buffers (rebuffer44899, rebuffer42322,
+# rebuffer42325, rebuffer43461) are left without loads; their inputs stay on nets that
+# pass next to them, so that no new wire is needed.
 set metal_rewires {
   {_47796_ B fit_start_gated "sequencer start term"}
   {remap30436 A fit_start_gated "sequencer start term"}
@@ -114,5 +117,7 @@ set metal_rewires {
   {rebuffer225 A _00322_ "address bit 3's released tree back on its synchronizer"}
   {rebuffer229 A _00323_ "address bit 4's released tree back on its synchronizer"}
   {rebuffer14646 A _00324_ "address bit 5's released tree back on its synchronizer"}
+  {rebuffer42326 A net14646 "the 1.1 patch's branch of address bit 5 behind the released tree's first buffer"}
+  {rebuffer42325 A net14646 "left without loads by the line above, off the synchronizer"}
   {rebuffer234 A _00325_ "address bit 6's released tree back on its synchronizer"}
 }
