@@ -155,3 +155,40 @@ released project. Each fix is in the 1.1 RTL patch, the ECO stages or the specif
      - Spare scan flops outside the chains fail the top scan flush, and plain flops as spares break full scan once a metal-only change uses one.
      - Spare flops are scan flops with D tied, spliced into the clk_dsp chains and clocked from the tree; the chain lengths are in the integration notes and the flops under the frozen table's ``except``.
      - top scan flush on the ECO netlist (``make eco-scan-flush``)
+
+Review of the release 1.2 change
+--------------------------------
+
+The clipped-capture change, made in metal alone with the 1.1 spares, was reviewed from the
+requirements and the project as released in 1.1. Each fix is in the 1.2 RTL patch, the
+metal stages or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - Clearing the flag at ``CAPTURE.start`` is too early: on a restart, ``writing_q`` stays high in the two cycles before row 0 is loaded, so a full-scale vector there goes into old rows and sets the flag after its clear, and the clean restarted capture reads invalid. The load after row 127 also fires for a vector that is never written.
+     - The flag clears in the cycle that loads row 0 (``start_q[1]``), where a set of the same cycle wins, and sets only for a vector written next cycle as a row of the current capture (``start_q[1]``, or ``writing_q`` below row 127).
+     - bench ``test=loopback`` (three runs): restarts with the full-scale vector in the write cycle and each of the two after it, on the new row 0, and on the vector after row 127
+   * - M2
+     - high
+     - The unchanged fit case with full-scale DAC rows gets an invalid capture and a refused FIT in 1.2, and the random-traffic reset run and the loopback run's count captures can hold full-scale outputs too.
+     - In the 1.2 bench that case expects invalid, clipped and ``fit_err``; a new case one code inside full scale (``fit4``, from the case generator) keeps the saturation covered; captures that must be valid are driven without full-scale outputs. The 1.0 and 1.1 benches are unchanged.
+     - bench ``test=fit +case=fit3 +next_case=fit4``, ``test=loopback``, ``test=resets_domains`` in the 1.2 sign-off, mutants and coverage at their limits (run 16)
+   * - M3
+     - medium
+     - The recovery of the path that 1.1 slowed had no baseline: +43.2 ps is 1.0's worst path elsewhere, and the 1.1 loads on that net were repaired only to a 12 ps margin, so moving them all behind a spare buffer fails setup elsewhere.
+     - The 1.0, 1.1 and 1.2 slack of the named path and of every endpoint of address bits 3 to 6 are taken on each release's sign-off parasitics; the released trees go back on the synchronizers and the 1.1 branch of bit 5 behind the released tree's first buffer, with no spare; the goal on the named path (45 ps) was set before the stage ran.
+     - ``make metal-paths`` (goal checked on 1.2); 1.2 sign-off setup at SS; ``runs/15_metal.rst``
+   * - M4
+     - low
+     - The fit reads rows 2 to 125 only, so a clip in rows 0, 1, 126 or 127 refuses a fit that no term of it would have used.
+     - Kept: every stored row counts, which needs no row compare in the spares; the specification states the rule and the reason.
+     - bench ``test=loopback``: a clip on row 0 and on row 127 reads invalid and clipped, and the FIT is refused

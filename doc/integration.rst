@@ -8,32 +8,37 @@ the *IQC implementation plan*.
 Releases
 --------
 
-Release 1.1 adds the clip flags (``CLIP``, ``STATUS.clip``, ``IRQ_EN`` bit 6 and the ``ID``
-revision, see the *IQC interface*) and spare cells, as an ECO on the released 1.0 top. The
-lanes, ports, pins, outline, placement of every 1.0 cell and the clock tree are those of
-1.0. Release 1.0 lacks the clip flags and the spare cells, and its ``ID`` reads revision 0.
-Both releases build from this repository: ``make top`` and ``make handoff`` give 1.0, and
-``make eco`` and ``make eco-checks`` give 1.1. The *release notes* name the commit of each.
+Release 1.2 adds the clipped-capture flag (``CAPTURE`` bit 2, folded into bit 0 and the FIT
+refusal, and ``ID`` revision 2, see the *IQC interface*) as a change in metal alone on
+release 1.1, with 50 of its spare cells. Release 1.1 added the clip flags (``CLIP``,
+``STATUS.clip``, ``IRQ_EN`` bit 6) and the spare cells as an ECO on the released 1.0 top.
+The lanes, ports, pins, outline and clock tree of all three are those of 1.0, and 1.2
+keeps every cell of 1.1 in its place with its master, fill included. Release 1.1 lacks the
+clipped-capture flag and reads revision 1; release 1.0 also lacks the clip flags and the
+spare cells and reads revision 0. Every release builds from this repository: ``make top``
+and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1, and
+``make metal`` and ``make handoff`` give 1.2. The *release notes* name the commit of each.
 
 Hand-off set
 ------------
 
-``make handoff`` writes the set into ``build/handoff`` (``HANDOFF=DIR`` names another
-folder). It works from the released databases as they stand, the top's ECO stage
-(``build/iqc_top/9_eco.odb``) and the lane's final stage (``build/iqc_lane/8_final.odb``),
-and rebuilds neither level, so ``make top`` must have run first. Each session reruns only
-when the content of its inputs changes. The copies are refreshed when they differ.
-``make eco-checks`` writes the 1.1 set the same way into ``build/handoff_1.1`` from the
-ECO database (``build/eco/9_eco.odb``, ``HANDOFF_LEVEL=build/eco``). The lane files of the
-two sets are the same, and the top's LEF is unchanged, since the ECO keeps the outline,
-the pins and the routing layers.
+``make handoff`` writes the set of the current release, 1.2, into ``build/handoff_1.2``
+(``HANDOFF=DIR`` names another folder), from the 1.2 database (``build/metal/9_eco.odb``)
+and the lane's final stage (``build/iqc_lane/8_final.odb``). It rebuilds neither level, so
+``make metal`` must have run first, and its reference pins and skew schedule record come
+from the 1.2 sign-off and the 1.2 schedule (``make metal-checks`` runs it after both). Each
+session reruns only when the content of its inputs changes, and the copies are refreshed
+when they differ. ``make handoff-1.0`` writes the 1.0 set into ``build/handoff`` from the
+top's ECO stage, and ``make handoff-1.1`` the 1.1 set into ``build/handoff_1.1`` from the
+1.1 ECO database. The lane files of the three sets are the same, and the top's LEF is
+unchanged, since neither ECO moves the outline, the pins or the routing layers.
 
 ================================= ============================================ =====================================
 file                              content                                      written by
 ================================= ============================================ =====================================
-``iqc_top.gds``                   merged GDS of the top, lanes included        ``make top`` (top GDS merge), copied
+``iqc_top.gds``                   merged GDS of the top, lanes included        the level's GDS merge, copied
 ``iqc_top.lef``                   abstract of the top                          ``flow/top/handoff_abstract.tcl``
-``iqc_top.v``                     netlist after the timing ECO                 ``make top`` (top ECO stage), copied
+``iqc_top.v``                     final netlist of the level                   the level's final stage, copied
 ``iqc_top.spef``                  parasitics of the ECO database, every corner ``flow/top/handoff_abstract.tcl``
 ``iqc_top_{ss,tt,ff}.lib``        timing model, functional mode                ``flow/top/handoff_views.tcl``
 ``iqc_top_shift_{ss,tt,ff}.lib``  timing model, scan shift mode                ``flow/top/handoff_views.tcl``
@@ -46,7 +51,7 @@ file                              content                                      w
 ``iqc_lane_shift_{ss,tt,ff}.lib`` lane timing model, scan shift mode           ``make lane`` (lane views), copied
 ``iqc_lane_{ss,tt,ff}.spef``      parasitics of the lane                       ``make lane`` (lane views), copied
 ``schedule.rst``                  skew schedule record                         ``runs/schedule.rst`` (1.0) or the
-                                                                               ECO's ``make schedule`` (1.1), copied
+                                                                               level's ``make schedule``, copied
 ``hold_share.txt``                hold-cell share of each level                ``scripts/hold_share.tcl``
 ``MANIFEST``                      size, sha256 and writer of each file         ``make handoff``
 ================================= ============================================ =====================================
@@ -83,7 +88,9 @@ read, and a timer on it reads the clock arrivals 17 to 30 ps early on the long t
 
 ``make check-top-abstract`` checks that the top's LEF, its six timing models and its
 netlist agree on every port bit and its direction, and that the LEF's size and each
-model's area match the die of the ECO database. ``make check-top-abstract-fault`` runs the
+model's area match the die of the level's database, on the set that ``make handoff`` writes
+(``make check-top-abstract-1.0`` and ``check-top-abstract-1.1`` check the earlier sets).
+``make check-top-abstract-fault`` runs the
 check on a copy of the LEF in which the first input pin is turned into an output, and
 passes only if the check fails on the pins.
 
@@ -231,11 +238,13 @@ dac_output          205.9, 21.5     1    18
 =================== =============== ==== =====
 
 The places are the medians of the units' named cells, from ``build/eco/spares.txt``,
-which lists every spare with its master and place. Spare gates have every input on the
-group's tie net (``spare_<group>_low``) and their outputs open, and are marked
-dont_touch. The 64 spare flops have D on the tie net, take their clock from the clk_dsp
-leaf and their scan enable from the branch of the nearest ungated clk_dsp flop, and sit
-in the clk_dsp chains, so that the scan flush and full scan hold.
+which lists every spare with its master and place. Spare gates have every input tied low
+and their outputs open, and are marked dont_touch. The tie is the group's net
+(``spare_<group>_low``) or, for many pins, a tie cell of the pin's own, which the 1.1
+repair added (``spare_<group>_<index>_<number>``). The 64 spare flops have D tied low,
+take their clock from the clk_dsp leaf and their scan enable from the branch of the
+nearest ungated clk_dsp flop, and sit in the clk_dsp chains, so that the scan flush and
+full scan hold.
 
 To use a spare, take one from the group nearest the fix. For a gate, move the inputs that
 the fix needs off the tie net, connect them and the output, and keep the tie cell while
@@ -243,6 +252,29 @@ any spare still uses it. For a flop, move D from the tie net to the new logic an
 QN as the output; leave SI and the QN-to-SI link as they are, so that no chain is
 stitched again. A spare flop serves clk_dsp logic only. After every use, walk the chains,
 run the top scan flush, and repair hold on the touched links before routing.
+
+Release 1.2 used 50 of the spares in metal alone (``flow/metal/patch.tcl`` maps the logic,
+and ``build/metal/spares_used.txt`` lists each use with its group, instance, master and
+function). A tie cell of a pin that a used spare gate no longer needs is left in place
+with its output open.
+
+=================== ==== ========================================================================
+group               used left after release 1.2 (tie cells aside)
+=================== ==== ========================================================================
+regs                19   3 AO22x1, 3 AOI21x1, 3 BUFx2, 3 BUFx4, 3 HB4xp67, 4 INVx1, 3 INVx2, 1 OAI21x1, 6 SDFHx1, 3 XOR2x1
+apb_slave           0    all 17
+engine_gradient     0    all 51
+engine_window       3    2 AO22x1, 3 AOI21x1, 3 BUFx2, 3 BUFx4, 3 HB4xp67, 6 INVx1, 3 INVx2, 6 NAND2x1, 5 NOR2x1, 2 OA22x2, 3 OAI21x1, 6 SDFHx1, 3 XOR2x1
+engine_coefficients 0    all 34
+engine              0    all 51
+tap_loader          6    2 AO22x1, 2 AOI21x1, 2 BUFx2, 2 BUFx4, 2 HB4xp67, 4 INVx1, 2 INVx2, 2 NOR2x1, 2 OA22x2, 2 OAI21x1, 4 SDFHx1, 2 XOR2x1
+tap_banks           6    2 AO22x1, 2 AOI21x1, 2 BUFx2, 1 BUFx4, 2 HB4xp67, 4 INVx1, 2 INVx2, 1 NAND2x1, 3 NOR2x1, 1 OA22x2, 2 OAI21x1, 4 SDFHx1, 2 XOR2x1
+dac_capture         14   2 AOI21x1, 1 BUFx2, 1 BUFx4, 2 HB4xp67, 4 INVx1, 2 INVx2, 2 OA22x2, 1 OAI21x1, 3 SDFHx1, 2 XOR2x1
+lb_capture          0    all 51
+window              0    all 119
+dac_output          2    1 AO22x1, 1 AOI21x1, 1 HB4xp67, 2 INVx1, 1 INVx2, 2 NAND2x1, 2 NOR2x1, 1 OA22x2, 1 OAI21x1, 2 SDFHx1, 1 XOR2x1
+=================== ==== ========================================================================
+
 
 Scan
 ----
@@ -255,7 +287,9 @@ its input inverted once for each flop.
 
 In release 1.1 the 17 new functional flops and the 64 spare flops are spliced into the
 clk_dsp chains, each into the link of its own clock that adds the least wire, never after
-a synchronizer's first stage. ``build/eco/chains.txt`` lists every splice.
+a synchronizer's first stage. ``build/eco/chains.txt`` lists every splice. Release 1.2 takes
+one spare flop (``spare_dac_capture_17``) into the clipped-capture flag and leaves it in its
+place in chain 17, so the chains of 1.2 are those of 1.1.
 
 ======= ========= =========== ===========
 chain   clock     1.0 flops   1.1 flops
