@@ -129,8 +129,8 @@ Run 15b: partial sign-offs
 --------------------------
 
 ``signoff run signoff/iqc_top_metal.toml -j 8 --only ...``, everything but the bench, its
-mutants, coverage, gate simulation, DRC and LVS and the project's groups, on the layout
-before the last fix (address bit 5's branch)::
+mutants, coverage, gate simulation and the project's groups, on the layout before the
+last fix (address bit 5's branch)::
 
     PASS  equiv        6 of 6 items passed, 220 s
     PASS  frozen       7 of 7 items passed, 491 s
@@ -150,7 +150,14 @@ layout a timing-only run (``--only parasitics,slack,electrical,corners``) gave::
     figures: period_ns=0.94118 setup_slack_ns=0.018679 hold_slack_ns=0.008035
 
 with ``ack_rdata_q[16]`` (+18.7 ps) and ``ack_rdata_q[11]`` (+19.5 ps), two 1.1 read data paths,
-first. The bench, its mutants and coverage ran on the 1.2 design in a copy of the
+first. DRC and LVS of the final layout (``--only drc,lvs``, four jobs)::
+
+    PASS  lvs          7 of 7 items passed, 622 s
+    PASS  drc          3 of 3 items passed, 3427 s
+
+The first partial run above had failed DRC's ``gds/wires`` item and LVS, because its GDS
+was older than its DEF (``make metal-final`` does not merge the GDS); ``make metal`` merges
+it from the final DEF. The bench, its mutants and coverage ran on the 1.2 design in a copy of the
 configuration while the bench was written (bench 18 of 18, lines 99.2%, branches 98.7%,
 mutants 28 of 30 and 18 of 20). An earlier layout of this run, with the same change but a
 BUFx4 on the long net to the registers and no repeater, read 1,401 nets rerouted in the
@@ -160,7 +167,6 @@ later change spread unseen.
 Not checked
 -----------
 
-- DRC and LVS of the final layout ran only in run 16.
 - No hold repair was made or needed: hold stayed at +8.0 ps at FF, the 1.1 figure, so no
   spare delay cell was used.
 - The fault cases of the measurements, the schedule record and the abstract check were not
