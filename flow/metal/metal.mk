@@ -80,7 +80,7 @@ $(METAL)/final.gds: $(METAL)/final.def $(LANE)/final.gds $(LANE_LEF) flow/common
 
 metal-final: $(METAL)/9_eco.odb
 metal-gds: $(METAL)/final.gds
-metal: metal-gds metal-bench metal-picture
+metal: metal-gds metal-bench metal-synth metal-picture
 
 -include flow/metal/checks.mk
 
