@@ -2,8 +2,101 @@ Release notes
 =============
 
 Each release is named by the commit that ``make signoff`` built and signed off from a clean
-checkout with an empty build folder. Both releases build from the same repository: ``make
-top`` and ``make handoff`` give 1.0, and ``make eco`` and ``make eco-checks`` give 1.1.
+checkout with an empty build folder. Every release builds from the same repository: ``make
+top`` and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1, and
+``make metal`` and ``make handoff`` give 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 marks a DAC-input capture that stored a full-scale code. ``CAPTURE`` bit 2
+``clipped`` reads the flag, ``CAPTURE`` bit 0 reads it ORed with the loopback capture's
+invalid mark, a FIT start on such a capture is refused with ``STATUS.fit_err``, and ``ID``
+reads revision 2 (see the *IQC specification*, section "Clipped captures", and the *IQC
+interface*, section "Registers"). In release 1.1 firmware can only guess a clipped capture
+from ``CLIP``, which may have been set before the capture or by a sample that was never
+stored, and a fit on it gives wrong taps.
+
+It is a metal-only change of release 1.1: 50 of the 556 spare cells of 1.1 take the new
+logic, and only wires and vias change. Every cell of the 1.1 layout keeps its place and
+master, fill included, and the lanes, ports, pins, outline and clock tree are those of 1.1
+and 1.0. The same rewiring takes back most of the setup that 1.1 cost the address
+synchronizers' released paths. The RTL and bench changes are patches applied after 1.1's
+(``eco/rtl_1.2.patch``, ``eco/bench_1.2.patch``), the stages are ``flow/metal``, and the
+spares used and left are listed in the *IQC integration notes*, section "Spare cells".
+
+Release 1.2 is not signed off. In run 16 (``runs/16_signoff.rst``), ``make signoff`` from a clean checkout with an empty build folder gave SIGNOFF FAIL on ``iqc_top_metal`` (16d, at commit ``5f4dbcf``): the gate-level bench failed, and ``make handoff`` could not write the 1.2 set. The record of the metal stages is ``runs/15_metal.rst``.
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF FAIL iqc_top_metal (not signed off): 28 passed; failed: gatesim; not applicable: lock, antenna, rebuilt, faults, record
+    gatesim synth/test=apb | fails from seed2, seed3: BENCH ERROR: rst_dsp_n during the capture traffic refused no access
+    gatesim final/test=apb | the same
+
+Run 16d: setup +18.7 ps at SS, hold +8.0 ps at FF, IR drop 1.15% VDD and 1.26% VSS, DRC 0 and LVS clean, coverage 99.2% of lines and 98.7% of branches, mutants 28 of 30 and 18 of 20, power 138.15 mW. The failing bench check passes in RTL simulation (the ``bench`` check, 18 of 18) and fails on both netlists at seeds 2 and 3; its cause was not analysed.
+
+The 1.2 configuration (``signoff/iqc_top_metal.toml``) includes the top's limits file
+unchanged. Its frozen table starts from the 1.1 final DEF and keeps ports, pins, pin order,
+outline, placement, base layers (the same cells in the same places, fill included) and the
+clock tree, with no exception. Its ``files.synth`` is the resynthesized 1.2 RTL, so the
+equivalence check proves the rewired spares. Its goals bound cells added, removed, moved
+and resized (0), hold slack (5 ps), setup slack (10.5 ps, 1.1's figure) and nets rerouted
+(2,000); the reasons are in ``runs/15_metal.rst``. Frozen figures of run 16d: ports, pins, pin order, outline, placement, base layers and clock tree 0 changes each; cells added, removed, moved and resized 0; nets rerouted 1,594; hold 8.0 ps; setup 18.7 ps; every goal met.
+
+The named path of 1.1, from address bit 5 into ``u_regs.capture_row_q[4]``, reads +67.5 ps
+at SS against +10.4 ps in 1.1 and +69.7 ps in 1.0, each on its own sign-off's parasitics
+(``make metal-paths``); its goal was 45 ps.
+
+Spares used
+~~~~~~~~~~~
+
+50 spares in six groups: 14 in ``dac_capture`` (the flag's flop, its row compare and set
+and clear terms), 19 in ``regs``, 6 in ``tap_loader`` and 6 in ``tap_banks`` (the OR of the
+clip events, the read decode and the read data bits), 3 in ``engine_window`` (the FIT
+refusal) and 2 in ``dac_output`` (repeaters of the two long nets). By kind: 17 NAND2, 14
+NOR2, 5 OA22, 3 AO22, 3 OAI21, 2 INV, 3 BUFx4, 2 BUFx2 and one scan flop. No hold repair
+was needed, so no HB4xp67 was used, and no function lacked a spare. The *IQC integration
+notes* list the spares left in each group.
+
+Hand-off set of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the 1.2 set into ``build/handoff_1.2`` from the 1.2 database, with
+the files of the earlier sets. Its reference pins come from the 1.2 sign-off and its skew
+schedule record from the 1.2 schedule. The top's LEF equals 1.0's byte for byte, and ``make
+check-top-abstract`` was to pass on the set; in run 16 ``make handoff`` stopped before the set was written, since the hand-off rules read the 1.2 level's folder before the metal stages define it, so the 1.2 set is not yet produced. The lane files are those of 1.0.
+
+
+
+What 1.1 lacks
+~~~~~~~~~~~~~~
+
+Release 1.1 has no ``CAPTURE.clipped``: its ``CAPTURE`` bit 0 reads the loopback capture's
+invalid mark alone, and a FIT on a capture that stored a full-scale row runs and gives
+wrong taps. Its address paths into ``capture_row_q`` have 10.4 ps of setup at SS.
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+- Not signed off: the 1.2 gate-level bench fails ``test=apb`` at seeds 2 and 3 (run 16d), and ``make handoff`` does not write the 1.2 set.
+- The router moved 1,594 nets (run 16d) next to the 177 that the change touched (frozen figure
+  ``nets_rerouted``), which shifts the timing of unrelated 1.1 paths by a few ps either way;
+  the goal bounds it at 2,000. Holding the other nets as fixed wires while the touched ones
+  are routed was not tried.
+- The four mutant survivors of 1.0 and 1.1 (7, 8, 96 and 103) survive on 1.2 too (reasons in
+  the bench notes). An extra draw of mutants with another seed (not part of the sign-off)
+  left five survivors in 1.1 logic that were not analysed.
+- The bench places its full-scale vectors relative to the row 0 that a capture shows
+  afterwards, not against the edge of the start's write, and checks ``CAPTURE.clipped``
+  while a capture is busy only against bit 0.
+- Four buffers of the 1.1 repair and five gates of the 1.1 read mux are left without loads
+  by the change, and tie cells of the used spares' pins stay with open outputs.
+- Every open item of 1.1 below stands for 1.2 as well, but the setup of the address paths,
+  which 1.2 takes back, and the 7.7 ps between the sign-off and flat timing on it, which
+  run 15 traced to the extraction on two different paths.
 
 Release 1.1
 -----------
@@ -66,7 +159,7 @@ own goals bound cells moved (0), cells resized (0), cells added (4,000), cells r
 Hand-off set of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-``make eco-checks`` writes the 1.1 set into ``build/handoff_1.1`` from the ECO database,
+``make eco-checks`` (or ``make handoff-1.1``) writes the 1.1 set into ``build/handoff_1.1`` from the ECO database,
 with the files of the 1.0 set. Its reference pins come from the ECO sign-off. The top's LEF
 equals 1.0's byte for byte, and ``make check-top-abstract`` passed on the set (run 14).
 The lane files are those of 1.0.
@@ -135,13 +228,14 @@ The record of the run, with lines from the reports, is ``runs/11_release.rst``.
 Hand-off set of 1.0
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` writes the set into ``build/handoff`` from the released databases: the top
-GDS with its lanes, the top's LEF, netlist and SPEF, its timing models at SS, TT and FF in
-the functional and shift modes, standalone constraints for each mode and corner, the
-lane's GDS, LEF, netlist, timing models and SPEF as the top used them, the skew schedule
-record and the hold-cell share of each level. The *IQC integration notes* list every file
-and the stage that writes it (section "Hand-off set"). In run 11 the set was written and
-``make check-top-abstract`` passed on it.
+``make handoff-1.0`` (``make handoff`` until release 1.2) writes the set into
+``build/handoff`` from the released databases: the top GDS with its lanes, the top's LEF,
+netlist and SPEF, its timing models at SS, TT and FF in the functional and shift modes,
+standalone constraints for each mode and corner, the lane's GDS, LEF, netlist, timing
+models and SPEF as the top used them, the skew schedule record and the hold-cell share of
+each level. The *IQC integration notes* list every file and the stage that writes it
+(section "Hand-off set"). In run 11 the set was written and ``make check-top-abstract``
+passed on it.
 
 From the manifest of run 11:
 

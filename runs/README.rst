@@ -43,18 +43,29 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 14a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``14_signoff.rst``
 14b top   whole sign-off, PASS     +43.2 ps 0        +8.0 ps 0        0   6,801    ``14_signoff.rst``
 14c top   1.1 ECO, sign-off, PASS  +10.5 ps 0        +8.0 ps 0        0   6,996    ``14_signoff.rst``
+15a top   1.2 metal, flow timer    +3.3 ps  0        +8.3 ps 0        0   6,996    ``15_metal.rst``
+15b top   1.2 metal, partial sign. +18.7 ps 0        +8.0 ps 0        0   6,996    ``15_metal.rst``
+16a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``16_signoff.rst``
+16b top   whole sign-off, PASS     +43.2 ps 0        +8.0 ps 0        0   6,801    ``16_signoff.rst``
+16c top   1.1 ECO, sign-off, PASS  +10.5 ps 0        +8.0 ps 0        0   6,996    ``16_signoff.rst``
+16d top   1.2 metal, sign-off FAIL +18.7 ps 0        +8.0 ps 0        0   6,996    ``16_signoff.rst``
 === ===== ======================== ======== ======== ======= ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane and the top placed and routed
 (run 11); the routed 1.1 top (``eco_route.png``) and the patch's cells in green with the
 spare groups in yellow over the placed 1.1 die (``eco_cells.png``), from run 14's layout,
 which equals run 13's; the second was drawn again in the working checkout after the
-picture script was made to find the 17 added registers, whose escaped names it had lost. ``flat/timing_ss.rpt`` and ``flat/timing_ff.rpt`` summarize flat
+picture script was made to find the 17 added registers, whose escaped names it had lost.
+``metal_route.png`` is the routed 1.2 top and ``metal_cells.png`` the 50 used spares in green
+with the spares left in yellow (run 15a's layout, which run 16 rebuilt), both scaled to
+900 pixels. ``flat/timing_ss.rpt`` and ``flat/timing_ff.rpt`` summarize flat
 timing across the hierarchy in run 11. ``schedule.rst`` is the skew schedule record and
 ``port_arrivals.rst`` the port-register arrivals, both written by ``make schedule-record``
 (run 14); ``schedule_1.1.rst`` and ``port_arrivals_1.1.rst`` are the same records of the
-1.1 top, written by ``make schedule`` within ``make eco-checks`` (run 14). ``signoff.csv``
-holds the figures that the sign-off command records and compares (run 14).
+1.1 top, written by ``make schedule`` within ``make eco-checks`` (run 14), and
+``schedule_1.2.rst`` and ``port_arrivals_1.2.rst`` those of the 1.2 top, copied from
+``make metal-checks`` (run 16). ``signoff.csv`` holds the figures that the sign-off command
+records and compares (run 16).
 
 RTL freeze
 ----------
@@ -65,4 +76,5 @@ further RTL change. Coverage at freeze is 99.2% of lines and 98.6% of branches. 
 then only the testbench, the constraints and the flow have changed; an RTL change now
 needs a reason from a report, a review or a failing test. Release 1.1 leaves the frozen
 RTL as it is and adds the clip flags as a patch on it (``eco/rtl.patch``), applied to a
-copy under ``build/eco``.
+copy under ``build/eco``, and release 1.2 adds the clipped-capture flag as a second patch
+(``eco/rtl_1.2.patch``), applied after the first under ``build/metal``.

@@ -46,3 +46,19 @@ iqc_top_eco,setup_slack_ns,0.010462
 iqc_top_eco,synth_cells,26787
 iqc_top_eco,timed_endpoints,39046
 iqc_top_eco,wire_length_um,594000
+iqc_top_metal,bench_cycles,110435
+iqc_top_metal,bench_latency_cycles,9
+iqc_top_metal,bench_samples_per_cycle,8
+iqc_top_metal,cell_area_um2,6995.7
+iqc_top_metal,core_area_um2,63745.9
+iqc_top_metal,die_area_um2,64959.9
+iqc_top_metal,excepted_endpoints,226
+iqc_top_metal,exceptions,11
+iqc_top_metal,hold_slack_ns,0.008035
+iqc_top_metal,max_delays_ns,0.9
+iqc_top_metal,period_ns,0.941176
+iqc_top_metal,power_mw,138.148
+iqc_top_metal,setup_slack_ns,0.018679
+iqc_top_metal,synth_cells,26691
+iqc_top_metal,timed_endpoints,39048
+iqc_top_metal,wire_length_um,596156
