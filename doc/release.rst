@@ -25,7 +25,7 @@ synchronizers' released paths. The RTL and bench changes are patches applied aft
 (``eco/rtl_1.2.patch``, ``eco/bench_1.2.patch``), the stages are ``flow/metal``, and the
 spares used and left are listed in the *IQC integration notes*, section "Spare cells".
 
-Release 1.2 is not signed off. In run 16 (``runs/16_signoff.rst``), ``make signoff`` from a clean checkout with an empty build folder gave SIGNOFF FAIL on ``iqc_top_metal`` (16d, at commit ``5f4dbcf``): the gate-level bench failed, and ``make handoff`` could not write the 1.2 set. The record of the metal stages is ``runs/15_metal.rst``.
+Release 1.2 is not signed off. In run 16 (``runs/16_signoff.rst``), ``make signoff`` from a clean checkout with an empty build folder gave SIGNOFF FAIL on ``iqc_top_metal`` (16d, at commit ``5f4dbcf``): the gate-level bench failed (``make handoff`` could not write the 1.2 set until commit ``103874c``). The record of the metal stages is ``runs/15_metal.rst``.
 
 Sign-off of 1.2
 ~~~~~~~~~~~~~~~
@@ -67,7 +67,7 @@ Hand-off set of 1.2
 ``make handoff`` writes the 1.2 set into ``build/handoff_1.2`` from the 1.2 database, with
 the files of the earlier sets. Its reference pins come from the 1.2 sign-off and its skew
 schedule record from the 1.2 schedule. The top's LEF equals 1.0's byte for byte, and ``make
-check-top-abstract`` was to pass on the set; in run 16 ``make handoff`` stopped before the set was written, since the hand-off rules read the 1.2 level's folder before the metal stages define it, so the 1.2 set is not yet produced. The lane files are those of 1.0.
+check-top-abstract`` was to pass on the set; in run 16 ``make handoff`` stopped before the set was written, since the hand-off rules read the 1.2 level's folder before the metal stages define it, and commit ``103874c`` fixed that: in the same checkout the set was then written, ``make check-top-abstract`` passed on it (15 of 15) and its LEF equals 1.0's (``runs/16_signoff.rst``). The lane files are those of 1.0.
 
 
 
@@ -81,7 +81,7 @@ wrong taps. Its address paths into ``capture_row_q`` have 10.4 ps of setup at SS
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-- Not signed off: the 1.2 gate-level bench fails ``test=apb`` at seeds 2 and 3 (run 16d), and ``make handoff`` does not write the 1.2 set.
+- Not signed off: the 1.2 gate-level bench fails ``test=apb`` at seeds 2 and 3 (run 16d); the cause was not analysed.
 - The router moved 1,594 nets (run 16d) next to the 177 that the change touched (frozen figure
   ``nets_rerouted``), which shifts the timing of unrelated 1.1 paths by a few ps either way;
   the goal bounds it at 2,000. Holding the other nets as fixed wires while the touched ones

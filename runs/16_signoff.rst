@@ -96,6 +96,13 @@ Release 1.2 (``make metal-checks``)::
 ``flow/metal/metal.mk`` defines it, so no 1.2 set, no check of its abstract and no LEF
 comparison were made in this run.
 
+After commit ``103874c`` named the 1.2 folders in the hand-off rules, ``make handoff``, ``make check-top-abstract`` and the LEF comparison ran in the same clone (17:05 to 17:09) and passed: "top abstract: 15 passed, 0 failed", and the 1.2 LEF equals 1.0's (cmp). From the 1.2 manifest::
+
+    iqc_top.gds  141258942 bytes  sha256 c336dd03629f3539...  copy of build/metal/final.gds
+    iqc_top.lef     116671 bytes  sha256 a950193a5eb3ac69...  flow/top/handoff_abstract.tcl
+    iqc_top.v     37841865 bytes  sha256 fa6b10fd844a1be5...  copy of build/metal/final.v
+
+
 Hand-off sets
 -------------
 
