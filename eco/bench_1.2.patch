@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 04:54:31.277292742 +0000
-+++ b/tb/README.rst	2026-12-22 05:59:51.845598351 +0000
+--- a/tb/README.rst	2026-12-22 17:55:21.456585128 +0000
++++ b/tb/README.rst	2026-12-22 17:55:28.782835382 +0000
 @@ -27,8 +27,8 @@
  ``BENCH ERROR``. A watchdog ends a run after 250 us of simulated time, or as soon as it has
  counted more than 50 errors.
@@ -84,7 +84,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ============================================ ============================================================
  
  The lane is signed off with ``+test=workload`` alone, so that run also carries the lane's
-@@ -174,6 +199,23 @@
+@@ -174,6 +199,27 @@
  cycle, so a code that falls between the two may or may not be seen by a read or removed by a clear,
  and the record accepts both. A directed read must find the record closed on the value it expects.
  
@@ -100,7 +100,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +that misses its row is placed again, up to eight times.
 +
 +In the capture traffic of the apb run, no ``lb_valid`` gap or ``rst_obs_n`` comes near, so
-+every ``CAPTURE`` read must show invalid equal to clipped. The clip pulses are at most 35
++every ``CAPTURE`` read must show invalid equal to clipped. The ``rst_dsp_n`` pulse falls in the
++first pclk cycle of one of the traffic's accesses 6 to 17, at a random point of it, so the
++bridge must refuse that access. A pulse at a random time, as the bench first placed it, fell
++at some seeds where every access completes or waits for the flush, and its check that some
++access was refused then failed although each access was judged correct (run 16d). The clip pulses are at most 35
 +cycles apart, so a capture that completes before the ``rst_dsp_n`` pulse must read clipped.
 +After the pulse, a capture started before it must read zero, and one started after it must
 +read clipped clear, because the pulse leaves the zero set in the lanes.
@@ -108,7 +112,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The ``resets_apb`` run was revised twice while the *IQC specification* settled this window. It
  first required ``pslverr`` for every access that a pulse overlapped, then for every access that
  started in the window. It now requires ``pslverr`` only where the reset is seen at an edge from
-@@ -208,12 +250,18 @@
+@@ -208,12 +254,18 @@
  - Metastability. Crossings are exercised by moving clock phases and by edge jitter on
    clk_obs, so a synchronizer that settles the wrong way is not modelled.
  - The exact cycle of the DAC capture's row 0 and of the loopback start: the bench knows the
@@ -129,7 +133,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
    the two captures line up. The fit on the loopback run's count captures is not checked.
  - The cycle in which a ``CLIP`` bit sets or a clear acts. The rule that a clip wins over a clear
    of its bit in the same cycle is checked with a lane held at full scale, so that every clear meets
-@@ -223,13 +271,31 @@
+@@ -223,13 +275,31 @@
  Mutants
  -------
  
@@ -164,8 +168,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - ``sum_ready`` inverted where the sequencer sets ``term_q`` in ``ERROR_WAIT``. ``sum_ready``
    follows the last ``SUM`` term through four register stages, so it is low in the first cycle of
 diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
---- a/tb/iqc_tb.sv	2026-12-22 04:54:31.275983728 +0000
-+++ b/tb/iqc_tb.sv	2026-12-22 05:19:36.710400687 +0000
+--- a/tb/iqc_tb.sv	2026-12-22 17:55:21.457005334 +0000
++++ b/tb/iqc_tb.sv	2026-12-22 17:55:24.801218002 +0000
 @@ -23,7 +23,7 @@
    localparam int SETS = 26;
    localparam int SET_WORDS = 8 * TAPS;
@@ -589,7 +593,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      expect_register(ID, ID_VALUE, "ID after rst_dsp_n");
      expect_register(LB_GAIN, 32'h4000_0000, "LB_GAIN after rst_dsp_n");
      expect_register(LB_DELAY, 32'h0, "LB_DELAY after rst_dsp_n");
-@@ -2198,6 +2452,143 @@
+@@ -2198,6 +2452,150 @@
    endtask
  
    //==========================================================================================
@@ -706,9 +710,16 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +        for (int i = 0; i < 24; i++) traffic_capture(i % 3 == 0, "capture traffic");
 +        traffic_on = 1'b0;
 +      end
++      // The pulse falls in the first cycle of one of the traffic's accesses 6 to 17, which the bridge
++      // must then refuse: that fall is seen from the edge that ends the access's third cycle, and no
++      // access completes in fewer than four. A pulse at a random time can instead fall where every
++      // access completes or waits for the flush (the APB side sees the reset at two or three edges),
++      // and the per-access judgement then expects no refusal at all.
 +      begin
-+        wait_pclk(random_between(60, 140));
-+        #(real'(random_between(0, 9000)) / 1000.0);
++        longint reset_access;
++        reset_access = apb.accesses + longint'(random_between(6, 17));
++        wait (apb.accesses == reset_access);
++        #(real'(random_between(0, 4000)) / 1000.0);
 +        traffic_reset = $realtime;
 +        pulse_dsp(5.0);
 +      end
@@ -733,7 +744,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
    // MAIN
    //==========================================================================================
    bit reset_done = 1'b0;
-@@ -2213,6 +2604,7 @@
+@@ -2213,6 +2611,7 @@
      for (int w = 0; w < SET_WORDS; w++) set_words[w] = '0;
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("case=%s", case_name));
@@ -741,7 +752,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      void'($value$plusargs("obs_ps=%d", obs_period_ps));
      void'($value$plusargs("obs_phase_ps=%d", obs_phase_ps));
      void'($value$plusargs("obs_jitter_ps=%d", obs_jitter_ps));
-@@ -2256,7 +2648,8 @@
+@@ -2256,7 +2655,8 @@
    initial begin
      wait (reset_done);
      if (test == "fit") begin
@@ -751,7 +762,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        finish_run();
      end
    end
-@@ -2277,6 +2670,7 @@
+@@ -2277,6 +2677,7 @@
        // takes at most 12 runs.
        power_on_reset();
        run_clip();
@@ -759,7 +770,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        finish_run();
      end
    end
-@@ -2301,6 +2695,7 @@
+@@ -2301,6 +2702,7 @@
      wait (reset_done);
      if (test == "clip") begin
        run_clip();
@@ -768,8 +779,8 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      end
    end
 diff -ruN a/tb/iqc_tb_stream.sv b/tb/iqc_tb_stream.sv
---- a/tb/iqc_tb_stream.sv	2026-12-22 04:54:31.276459941 +0000
-+++ b/tb/iqc_tb_stream.sv	2026-12-22 04:54:34.094619597 +0000
+--- a/tb/iqc_tb_stream.sv	2026-12-22 17:55:21.454188143 +0000
++++ b/tb/iqc_tb_stream.sv	2026-12-22 17:55:21.467000676 +0000
 @@ -37,6 +37,9 @@
    bit check_on = 1'b0;
    bit count_on = 1'b0;
