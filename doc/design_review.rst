@@ -181,7 +181,7 @@ metal stages or the specification.
      - high
      - The unchanged fit case with full-scale DAC rows gets an invalid capture and a refused FIT in 1.2, and the random-traffic reset run and the loopback run's count captures can hold full-scale outputs too.
      - In the 1.2 bench that case expects invalid, clipped and ``fit_err``; a new case one code inside full scale (``fit4``, from the case generator) keeps the saturation covered; captures that must be valid are driven without full-scale outputs. The 1.0 and 1.1 benches are unchanged.
-     - bench ``test=fit +case=fit3 +next_case=fit4``, ``test=loopback``, ``test=resets_domains`` in the 1.2 sign-off, mutants and coverage at their limits (run 16)
+     - bench ``test=fit +case=fit3 +next_case=fit4``, ``test=loopback``, ``test=resets_domains`` in the 1.2 sign-off, mutants and coverage at their limits (runs 16 and 17)
    * - M3
      - medium
      - The recovery of the path that 1.1 slowed had no baseline: +43.2 ps is 1.0's worst path elsewhere, and the 1.1 loads on that net were repaired only to a 12 ps margin, so moving them all behind a spare buffer fails setup elsewhere.

@@ -25,18 +25,18 @@ synchronizers' released paths. The RTL and bench changes are patches applied aft
 (``eco/rtl_1.2.patch``, ``eco/bench_1.2.patch``), the stages are ``flow/metal``, and the
 spares used and left are listed in the *IQC integration notes*, section "Spare cells".
 
-Release 1.2 is not signed off. In run 16 (``runs/16_signoff.rst``), ``make signoff`` from a clean checkout with an empty build folder gave SIGNOFF FAIL on ``iqc_top_metal`` (16d, at commit ``5f4dbcf``): the gate-level bench failed (``make handoff`` could not write the 1.2 set until commit ``103874c``). The record of the metal stages is ``runs/15_metal.rst``.
+Release 1.2 is commit ``3b1055f``. In run 17 (``runs/17_signoff.rst``), ``make signoff`` from a clean checkout of it with an empty build folder gave SIGNOFF PASS on ``iqc_top_metal`` (17d), as on the lane, 1.0 and 1.1, and every own check and hand-off set passed. Run 16 (``runs/16_signoff.rst``) had failed the 1.2 gate-level bench and could not write the 1.2 hand-off set; commits ``103874c`` and ``3b1055f`` fixed the hand-off rules and the bench. The record of the metal stages is ``runs/15_metal.rst``.
 
 Sign-off of 1.2
 ~~~~~~~~~~~~~~~
 
 ::
 
-    SIGNOFF FAIL iqc_top_metal (not signed off): 28 passed; failed: gatesim; not applicable: lock, antenna, rebuilt, faults, record
-    gatesim synth/test=apb | fails from seed2, seed3: BENCH ERROR: rst_dsp_n during the capture traffic refused no access
-    gatesim final/test=apb | the same
+    SIGNOFF PASS iqc_top_metal: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-Run 16d: setup +18.7 ps at SS, hold +8.0 ps at FF, IR drop 1.15% VDD and 1.26% VSS, DRC 0 and LVS clean, coverage 99.2% of lines and 98.7% of branches, mutants 28 of 30 and 18 of 20, power 138.15 mW. The failing bench check passes in RTL simulation (the ``bench`` check, 18 of 18) and fails on both netlists at seeds 2 and 3; its cause was not analysed.
+Run 17d: setup +18.7 ps at SS, hold +8.0 ps at FF, IR drop 1.15% VDD and 1.26% VSS, DRC 0 and LVS clean, coverage 99.2% of lines and 98.7% of branches, mutants 28 of 30 and 18 of 20, power 138.15 mW, gate-level bench 24 of 24 items (each of the 12 runs on both netlists). The layout is run 16d's, byte for byte.
+
+In run 16d the gate-level bench failed ``test=apb`` at seeds 2 and 3 ("rst_dsp_n during the capture traffic refused no access"). The RTL bench failed the same way at ``$urandom`` seeds 2, 3 and 5: its ``rst_dsp_n`` pulse came at a random time, which can fall where the *IQC specification* (section "Resets") lets every access complete, while each access was judged correct. The bench now lets the pulse fall in the first pclk cycle of one of the traffic's accesses, where the specification requires that access to be refused, and keeps the check (``runs/17_signoff.rst``).
 
 The 1.2 configuration (``signoff/iqc_top_metal.toml``) includes the top's limits file
 unchanged. Its frozen table starts from the 1.1 final DEF and keeps ports, pins, pin order,
@@ -44,7 +44,7 @@ outline, placement, base layers (the same cells in the same places, fill include
 clock tree, with no exception. Its ``files.synth`` is the resynthesized 1.2 RTL, so the
 equivalence check proves the rewired spares. Its goals bound cells added, removed, moved
 and resized (0), hold slack (5 ps), setup slack (10.5 ps, 1.1's figure) and nets rerouted
-(2,000); the reasons are in ``runs/15_metal.rst``. Frozen figures of run 16d: ports, pins, pin order, outline, placement, base layers and clock tree 0 changes each; cells added, removed, moved and resized 0; nets rerouted 1,594; hold 8.0 ps; setup 18.7 ps; every goal met.
+(2,000); the reasons are in ``runs/15_metal.rst``. Frozen figures of run 17d: ports, pins, pin order, outline, placement, base layers and clock tree 0 changes each; cells added, removed, moved and resized 0; nets rerouted 1,594; hold 8.0 ps; setup 18.7 ps; every goal met.
 
 The named path of 1.1, from address bit 5 into ``u_regs.capture_row_q[4]``, reads +67.5 ps
 at SS against +10.4 ps in 1.1 and +69.7 ps in 1.0, each on its own sign-off's parasitics
@@ -66,8 +66,9 @@ Hand-off set of 1.2
 
 ``make handoff`` writes the 1.2 set into ``build/handoff_1.2`` from the 1.2 database, with
 the files of the earlier sets. Its reference pins come from the 1.2 sign-off and its skew
-schedule record from the 1.2 schedule. The top's LEF equals 1.0's byte for byte, and ``make
-check-top-abstract`` was to pass on the set; in run 16 ``make handoff`` stopped before the set was written, since the hand-off rules read the 1.2 level's folder before the metal stages define it, and commit ``103874c`` fixed that: in the same checkout the set was then written, ``make check-top-abstract`` passed on it (15 of 15) and its LEF equals 1.0's (``runs/16_signoff.rst``). The lane files are those of 1.0.
+schedule record from the 1.2 schedule. In run 17 the top's LEF equalled 1.0's byte for byte
+and ``make check-top-abstract`` passed on the set (15 of 15). The lane files are those of
+1.0.
 
 
 
@@ -81,8 +82,7 @@ wrong taps. Its address paths into ``capture_row_q`` have 10.4 ps of setup at SS
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-- Not signed off: the 1.2 gate-level bench fails ``test=apb`` at seeds 2 and 3 (run 16d); the cause was not analysed.
-- The router moved 1,594 nets (run 16d) next to the 177 that the change touched (frozen figure
+- The router moved 1,594 nets (runs 16d and 17d) next to the 177 that the change touched (frozen figure
   ``nets_rerouted``), which shifts the timing of unrelated 1.1 paths by a few ps either way;
   the goal bounds it at 2,000. Holding the other nets as fixed wires while the touched ones
   are routed was not tried.

@@ -49,6 +49,10 @@ run level stage reached            setup    TNS      hold    overflow DRC area u
 16b top   whole sign-off, PASS     +43.2 ps 0        +8.0 ps 0        0   6,801    ``16_signoff.rst``
 16c top   1.1 ECO, sign-off, PASS  +10.5 ps 0        +8.0 ps 0        0   6,996    ``16_signoff.rst``
 16d top   1.2 metal, sign-off FAIL +18.7 ps 0        +8.0 ps 0        0   6,996    ``16_signoff.rst``
+17a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps 0        0   1,774    ``17_signoff.rst``
+17b top   whole sign-off, PASS     +43.2 ps 0        +8.0 ps 0        0   6,801    ``17_signoff.rst``
+17c top   1.1 ECO, sign-off, PASS  +10.5 ps 0        +8.0 ps 0        0   6,996    ``17_signoff.rst``
+17d top   1.2 metal, sign-off PASS +18.7 ps 0        +8.0 ps 0        0   6,996    ``17_signoff.rst``
 === ===== ======================== ======== ======== ======= ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane and the top placed and routed
