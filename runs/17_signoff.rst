@@ -121,7 +121,11 @@ CI
 --
 
 ``.ci/run`` ran in a fresh clone of ``3b1055f`` with an empty HOME and a bare PATH, after
-the sign-off had ended; its result is given in the README's status.
+the sign-off had ended, and passed in 616 s (exit 0). Its five partial sign-offs printed
+SIGNOFF PARTIAL with no check failed: the benches of ``iqc_top``, ``iqc_top_eco`` and
+``iqc_top_metal``, the last with coverage and mutants, and the early runs of ``iqc_lane``
+and ``iqc_top``; and the floorplan fault case failed
+the floorplan check as it must (``FAIL m6_tracks: 379 tracks wrong``).
 
 Not checked
 -----------
