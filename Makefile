@@ -252,6 +252,6 @@ FORCE:
 -include scripts/measure.mk
 -include scripts/holdclass.mk
 -include scripts/record.mk
--include flow/handoff.mk
 -include flow/eco/eco.mk
 -include flow/metal/metal.mk
+-include flow/handoff.mk

@@ -7,11 +7,11 @@
 # Sessions rerun when the content of their inputs changes, and copies are refreshed when
 # they differ. make handoff writes the set of the current release, 1.2, from the metal-only
 # ECO's database, with the reference pins of its sign-off and its own schedule record.
-# The folders are written out, since this file is read before flow/metal/metal.mk defines
-# METAL, and a rule expands its targets and prerequisites as it is read.
+# This file is read after the metal stages' rules, which define METAL, since a rule expands
+# its targets and prerequisites as it is read.
 HANDOFF ?= build/handoff_1.2
-HANDOFF_LEVEL ?= build/metal
-HANDOFF_SCHEDULE ?= build/metal/record/schedule.rst
+HANDOFF_LEVEL ?= $(METAL)
+HANDOFF_SCHEDULE ?= $(METAL)/record/schedule.rst
 HANDOFF_TIMING = $(or $(SIGNOFF_TIMING),build/signoff/iqc_top_metal/timing)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
