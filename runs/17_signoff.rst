@@ -127,6 +127,18 @@ SIGNOFF PARTIAL with no check failed: the benches of ``iqc_top``, ``iqc_top_eco`
 and ``iqc_top``; and the floorplan fault case failed
 the floorplan check as it must (``FAIL m6_tracks: 379 tracks wrong``).
 
+After the run
+-------------
+
+Commit ``14d1048`` reads the hand-off rules after the metal stages' rules, so that ``make
+handoff`` takes the 1.2 folders from ``METAL`` rather than naming ``build/metal`` a second
+time. ``make -p`` lists the same rules as before (only the order of ``.PHONY`` differs), and
+``make handoff HANDOFF=build/handoff_test`` in this run's clone wrote a set whose LEF,
+netlist, parasitics, views, constraints, schedule and hold share equal the run's 1.2 set
+file for file; ``make check-top-abstract`` passed on it (15 of 15). CI passed again in a
+fresh clone of ``809f40d`` in 673 s. The sign-off was not run again, since no input of it
+changed.
+
 Not checked
 -----------
 
