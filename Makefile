@@ -14,7 +14,8 @@ all: lane
 # LANE FILES
 LANE := build/iqc_lane
 LANE_RTL := $(sort $(wildcard rtl/iqc_lane*.sv)) rtl/iqc_clock_gate.sv
-LANE_SDC := constraints/iqc_lane.sdc constraints/iqc_lane_shift.sdc
+LANE_FUNC_SDC := constraints/iqc_lane.sdc
+LANE_SDC := $(LANE_FUNC_SDC) constraints/iqc_lane_shift.sdc
 COMMON := tools/hooks.tcl flow/common/liberty.tcl flow/common/lef.tcl flow/common/timing.tcl flow/common/dont_use.tcl
 ROUTED := flow/common/fast.tcl flow/common/corners.tcl flow/common/hold_cells.tcl flow/common/stage_reports.tcl \
   flow/common/session.tcl flow/lane/session.tcl flow/common/global_route_end.tcl
@@ -22,7 +23,7 @@ ROUTED := flow/common/fast.tcl flow/common/corners.tcl flow/common/hold_cells.tc
 export FUNC_SDC SHIFT_SDC DESIGN RESULTS MACROS
 $(LANE)/%: DESIGN := iqc_lane
 $(LANE)/%: RESULTS := $(LANE)
-$(LANE)/%: FUNC_SDC := constraints/iqc_lane.sdc
+$(LANE)/%: FUNC_SDC := $(LANE_FUNC_SDC)
 $(LANE)/%: SHIFT_SDC := constraints/iqc_lane_shift.sdc
 $(LANE)/%: MACROS :=
 
@@ -41,7 +42,7 @@ $(LANE)/1_synth.sha: FORCE
 	@scripts/stamp.sh $@ $(LANE_RTL) $(LANE_SDC) flow/cells/iqc_clock_gate.v tools/synth.tcl tools/tools.mk flow/common/dont_use.tcl
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.sha
-	$(call stage,$(SYNTH_RUN) iqc_lane $(LANE) $(SYNTH_THREADS) constraints/iqc_lane.sdc $(LANE_RTL),synthesis,$(LANE)/1_synth.log)
+	$(call stage,$(SYNTH_RUN) iqc_lane $(LANE) $(SYNTH_THREADS) $(LANE_FUNC_SDC) $(LANE_RTL),synthesis,$(LANE)/1_synth.log)
 
 $(LANE)/2_floorplan.sha: $(LANE)/1_synth.v FORCE
 	@scripts/stamp.sh $@ $(LANE)/1_synth.sha flow/lane/2_floorplan.tcl $(COMMON) $(LANE_SDC) tools/tools.mk
@@ -255,3 +256,4 @@ FORCE:
 -include flow/eco/eco.mk
 -include flow/metal/metal.mk
 -include flow/handoff.mk
+-include flow/grade/grade.mk

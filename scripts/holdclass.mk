@@ -4,7 +4,7 @@
 # Each level's latest stage, as the measurements read it. The table and the list of
 # buffers are written beside the log.
 HOLD_CLASSES_LANE = $(MEASURE_LANE) SHIFT_SDC=constraints/iqc_lane_shift.sdc
-HOLD_CLASSES_TOP = $(MEASURE_TOP) FUNC_SDC=constraints/iqc_top.sdc SHIFT_SDC=constraints/iqc_top_shift.sdc
+HOLD_CLASSES_TOP = $(MEASURE_TOP) FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=constraints/iqc_top_shift.sdc
 
 hold-classes:
 	@mkdir -p $(MEASURE); rm -f $(MEASURE)/iqc_lane_hold_classes.rst $(MEASURE)/iqc_top_hold_classes.rst; failed=0; \

@@ -8,7 +8,7 @@ include tools/measure.mk
 # kept under build/measure, its verdict line is printed, and a log without one fails.
 MEASURE ?= build/measure
 FLAT ?= build/flat
-MEASURE_LANE = DESIGN=iqc_lane RESULTS=$(LANE) MACROS= FUNC_SDC=constraints/iqc_lane.sdc
+MEASURE_LANE = DESIGN=iqc_lane RESULTS=$(LANE) MACROS= FUNC_SDC=$(LANE_FUNC_SDC)
 MEASURE_LEVEL ?= $(TOP)
 MEASURE_TOP = DESIGN=iqc_top RESULTS=$(MEASURE_LEVEL) MACROS="fakeram_256x64 fakeram7_128x64 fakeregfile_128x64"
 

@@ -1,4 +1,4 @@
-include = ["signoff/iqc_top.limits.toml", "signoff/iqc_top.common.toml"]
+include = ["signoff/iqc_top.limits.toml", "signoff/iqc_top.common.toml", "signoff/iqc_top.1062.toml"]
 design = "designs/iqc_top.json"
 patience = 3
 

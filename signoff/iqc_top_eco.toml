@@ -1,4 +1,4 @@
-include = ["signoff/iqc_top.limits.toml", "signoff/iqc_top.common.toml", "signoff/iqc_top_eco.frozen.toml"]
+include = ["signoff/iqc_top.limits.toml", "signoff/iqc_top.common.toml", "signoff/iqc_top.1062.toml", "signoff/iqc_top_eco.frozen.toml"]
 design = "designs/iqc_top_eco.json"
 patience = 3
 

@@ -5,7 +5,8 @@
 # but for the module itself.
 TOP := build/iqc_top
 TOP_RTL := $(filter-out $(wildcard rtl/iqc_lane_*.sv),$(sort $(wildcard rtl/*.sv)))
-TOP_SDC := constraints/iqc_top.sdc constraints/iqc_top_shift.sdc
+TOP_FUNC_SDC := constraints/iqc_top.sdc
+TOP_SDC := $(TOP_FUNC_SDC) constraints/iqc_top_shift.sdc
 TOP_CELLS := $(sort $(wildcard flow/cells/*.v))
 LANE_LEF := $(LANE)/iqc_lane.lef
 LANE_LIB := $(LANE)/iqc_lane_ss.lib
@@ -20,7 +21,7 @@ TOP_ROUTED := $(LANE_FAST_LIB) $(LANE_SHIFT_FAST_LIB) flow/top/fast_views.tcl fl
 export LANE_LEF LANE_LIB LANE_SHIFT_LIB LANE_FAST_LIB LANE_SHIFT_FAST_LIB
 $(TOP)/%: DESIGN := iqc_top
 $(TOP)/%: RESULTS := $(TOP)
-$(TOP)/%: FUNC_SDC := constraints/iqc_top.sdc
+$(TOP)/%: FUNC_SDC := $(TOP_FUNC_SDC)
 $(TOP)/%: SHIFT_SDC := constraints/iqc_top_shift.sdc
 $(TOP)/%: MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 
@@ -29,7 +30,7 @@ $(TOP)/1_synth.sha: $(LANE_LIB) FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_CELLS) $(LANE_LIB) tools/synth.tcl tools/tools.mk flow/common/dont_use.tcl
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha
-	$(call stage,$(SYNTH_RUN) iqc_top $(TOP) $(SYNTH_THREADS) constraints/iqc_top.sdc $(TOP_RTL),top synthesis,$(TOP)/1_synth.log)
+	$(call stage,$(SYNTH_RUN) iqc_top $(TOP) $(SYNTH_THREADS) $(TOP_FUNC_SDC) $(TOP_RTL),top synthesis,$(TOP)/1_synth.log)
 
 $(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
 	@scripts/stamp.sh $@ $(TOP)/1_synth.sha flow/top/2_floorplan.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC) tools/tools.mk
