@@ -19,6 +19,51 @@ spare cells and reads revision 0. Every release builds from this repository: ``m
 and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1, and
 ``make metal`` and ``make handoff`` give 1.2. The *release notes* name the commit of each.
 
+Masks changed in 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the masks of M1 to M7 and of the cuts V1 to V6. M8, M9, V7 and V8,
+which hold only the supply grid, are those of 1.1, and so are the base layers. All
+856,721 components of 1.1 keep their master and place in 1.2, so the front-end shapes
+that they draw are unchanged.
+
+The figures come from ``make metal-masks`` on the final DEFs of run 17 (the 1.1 and 1.2
+layouts that we compared are byte-identical to run 17's). The target writes
+``build/metal/masks.txt``. It compares the wire segments, RECT patches and vias of the
+NETS and SPECIALNETS sections as shapes on each layer, without their net names, and fails
+on any line of those sections that it cannot read. Pins and blockages are not compared.
+
+===== =========== =========== =========== ===========
+metal shapes, 1.1 shapes, 1.2 only in 1.1 only in 1.2
+===== =========== =========== =========== ===========
+M1    2,733       2,733       0           0
+M2    193,558     193,832     2,045       2,319
+M3    177,700     178,283     3,308       3,891
+M4    74,439      75,069      2,546       3,176
+M5    64,759      65,755      3,813       4,809
+M6    21,245      21,691      1,993       2,439
+M7    7,376       7,537       895         1,056
+M8    50          50          0           0
+M9    125         125         0           0
+===== =========== =========== =========== ===========
+
+===== ======= =========== =========== =========== ===========
+cut   via     vias, 1.1   vias, 1.2   only in 1.1 only in 1.2
+===== ======= =========== =========== =========== ===========
+V1    VIA12   158,535     158,508     468         441
+V2    VIA23   212,013     212,508     2,191       2,686
+V3    VIA34   98,076      98,634      2,088       2,646
+V4    VIA45   81,728      82,208      1,437       1,917
+V5    VIA56   32,140      32,682      1,641       2,183
+V6    VIA67   19,385      19,659      1,270       1,544
+V7            4,070       4,070       0           0
+V8            3,125       3,125       0           0
+===== ======= =========== =========== =========== ===========
+
+The via column names the via that every differing cut belongs to. The generated supply
+vias are the same in both layouts. No M1 wire changes, but the M1 mask still differs,
+because it holds the landing pads of the VIA12 cuts that 1.2 removes and adds.
+
 Hand-off set
 ------------
 

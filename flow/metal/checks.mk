@@ -1,4 +1,4 @@
-.PHONY: metal-checks metal-scan-flush metal-paths
+.PHONY: metal-checks metal-scan-flush metal-paths metal-masks
 
 # SCAN FLUSH OF THE 1.2 NETLIST
 # The flush counts every scan flop cell in the netlist, spare or in use, so a spare flop
@@ -25,6 +25,15 @@ $(eval $(call metal_path,1.1,$(ECO),iqc_top_eco,))
 $(eval $(call metal_path,1.2,$(METAL),iqc_top_metal,$(METAL_PATH_MIN)))
 
 metal-paths: $(METAL)/paths/1.0.txt $(METAL)/paths/1.1.txt $(METAL)/paths/1.2.txt
+
+# MASKS OF 1.1 AND 1.2
+# Wires, patches and vias of the two final DEFs compared as shapes on each layer, without
+# net names, and every component's master and place, so the masks that 1.2 changes are
+# listed and the base layers are seen to be those of 1.1.
+metal-masks: $(METAL)/masks.txt
+
+$(METAL)/masks.txt: $(ECO)/final.def $(METAL)/final.def scripts/mask_layers.py
+	python3 scripts/mask_layers.py $(ECO)/final.def $(METAL)/final.def > $@
 
 # OWN CHECKS ON THE 1.2 DATABASE
 # The checks of eco-checks on the metal-only ECO, each into a folder of its own under
