@@ -15,7 +15,8 @@ all: lane
 LANE := build/iqc_lane
 LANE_RTL := $(sort $(wildcard rtl/iqc_lane*.sv)) rtl/iqc_clock_gate.sv
 LANE_FUNC_SDC := constraints/iqc_lane.sdc
-LANE_SDC := $(LANE_FUNC_SDC) constraints/iqc_lane_shift.sdc
+LANE_SHIFT_SDC := constraints/iqc_lane_shift.sdc
+LANE_SDC := $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC)
 COMMON := tools/hooks.tcl flow/common/liberty.tcl flow/common/lef.tcl flow/common/timing.tcl flow/common/dont_use.tcl
 ROUTED := flow/common/fast.tcl flow/common/corners.tcl flow/common/hold_cells.tcl flow/common/stage_reports.tcl \
   flow/common/session.tcl flow/lane/session.tcl flow/common/global_route_end.tcl
@@ -24,7 +25,7 @@ export FUNC_SDC SHIFT_SDC DESIGN RESULTS MACROS
 $(LANE)/%: DESIGN := iqc_lane
 $(LANE)/%: RESULTS := $(LANE)
 $(LANE)/%: FUNC_SDC := $(LANE_FUNC_SDC)
-$(LANE)/%: SHIFT_SDC := constraints/iqc_lane_shift.sdc
+$(LANE)/%: SHIFT_SDC := $(LANE_SHIFT_SDC)
 $(LANE)/%: MACROS :=
 
 # A stage runs when the stamp of its inputs changes. Its log is kept, a constraint that
@@ -44,11 +45,14 @@ $(LANE)/1_synth.sha: FORCE
 $(LANE)/1_synth.v: $(LANE)/1_synth.sha
 	$(call stage,$(SYNTH_RUN) iqc_lane $(LANE) $(SYNTH_THREADS) $(LANE_FUNC_SDC) $(LANE_RTL),synthesis,$(LANE)/1_synth.log)
 
-$(LANE)/2_floorplan.sha: $(LANE)/1_synth.v FORCE
-	@scripts/stamp.sh $@ $(LANE)/1_synth.sha flow/lane/2_floorplan.tcl $(COMMON) $(LANE_SDC) tools/tools.mk
+# LANE_FLOORPLAN may name a DEF whose die, rows, tracks and pins the floorplan takes.
+LANE_FLOORPLAN ?=
+
+$(LANE)/2_floorplan.sha: $(LANE)/1_synth.v $(LANE_FLOORPLAN) FORCE
+	@scripts/stamp.sh $@ $(LANE)/1_synth.sha flow/lane/2_floorplan.tcl $(COMMON) $(LANE_SDC) tools/tools.mk $(LANE_FLOORPLAN)
 
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sha
-	$(call stage,$(ROUTER_RUN) flow/lane/2_floorplan.tcl,floorplan,$(LANE)/2_floorplan.log)
+	$(call stage,LANE_FLOORPLAN=$(LANE_FLOORPLAN) $(ROUTER_RUN) flow/lane/2_floorplan.tcl,floorplan,$(LANE)/2_floorplan.log)
 
 $(LANE)/3_pdn.sha: $(LANE)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(LANE)/2_floorplan.sha flow/lane/3_pdn.tcl $(COMMON) $(LANE_SDC)
@@ -92,11 +96,21 @@ $(LANE)/7_route.sha: $(LANE)/7_1_global_route.odb FORCE
 $(LANE)/7_route.odb: $(LANE)/7_route.sha
 	$(call stage,$(ROUTER_RUN) flow/lane/7_route.tcl,detailed route,$(LANE)/7_route.log)
 
-$(LANE)/8_final.sha: $(LANE)/7_route.odb FORCE
-	@scripts/stamp.sh $@ $(LANE)/7_route.sha flow/lane/8_final.tcl flow/common/fill.tcl flow/common/checks.tcl $(COMMON) $(LANE_SDC)
+# A level may end its routing with an ECO stage on the routed database (LANE_ROUTED =
+# 7_2_eco), whose result the fill stage then reads.
+LANE_ROUTED ?= 7_route
+
+$(LANE)/7_2_eco.sha: $(LANE)/7_route.odb FORCE
+	@scripts/stamp.sh $@ $(LANE)/7_route.sha flow/lane/7_2_eco.tcl $(ROUTED) $(COMMON) $(LANE_SDC)
+
+$(LANE)/7_2_eco.odb: $(LANE)/7_2_eco.sha
+	$(call stage,$(ROUTER_RUN) flow/lane/7_2_eco.tcl,routed ECO,$(LANE)/7_2_eco.log)
+
+$(LANE)/8_final.sha: $(LANE)/$(LANE_ROUTED).odb FORCE
+	@scripts/stamp.sh $@ $(LANE)/$(LANE_ROUTED).sha flow/lane/8_final.tcl flow/common/fill.tcl flow/common/checks.tcl $(COMMON) $(LANE_SDC)
 
 $(LANE)/8_final.odb $(LANE)/final.def $(LANE)/final.v &: $(LANE)/8_final.sha
-	$(call stage,$(ROUTER_RUN) flow/lane/8_final.tcl,fill and final database,$(LANE)/8_final.log)
+	$(call stage,ROUTED_STAGE=$(LANE_ROUTED) $(ROUTER_RUN) flow/lane/8_final.tcl,fill and final database,$(LANE)/8_final.log)
 
 $(LANE)/final.gds: $(LANE)/final.def flow/common/merge_gds.sh
 	$(call stage,flow/common/merge_gds.sh iqc_lane $(LANE)/final.def $@,GDS merge,$(LANE)/merge_gds.log)
@@ -204,9 +218,9 @@ check-floorplan-fault: $(LANE)/5_place.odb
 	grep '^FAIL m6_tracks' $(LANE)/fault_check.log
 
 # CONTINUOUS INTEGRATION
-# Every release's bench runs on its own RTL; mutants and coverage run on the current
-# release, 1.2, whose bench is the most complete. CI stops at placement, so the top is
-# built on the lane's placement-stage views.
+# Every release's bench runs on its own RTL; mutants and coverage run on release 1.2,
+# whose RTL the 1.2 GHz grade shares. CI stops at placement, so the tops are synthesized
+# on their lanes' placement-stage views.
 ci: export LANE_VIEWS_FROM := place
 ci:
 	signoff run signoff/iqc_top.toml -j 8 --only lock,design,bench
@@ -220,17 +234,23 @@ ci:
 	$(MAKE) top-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) grade-constraints
+	$(MAKE) grade-rtl grade-bench
+	signoff run signoff/iqc_top_1200.toml -j 8 --only lock,design,bench --out build/signoff/iqc_top_1200_ci
+	signoff run signoff/iqc_lane_1200.toml -j 8 --only lock,design --out build/signoff/iqc_lane_1200_ci
+	$(MAKE) grade-early
 
 # SIGN-OFF
 # Every level from its own checkout, outside CI.
 # The lane is judged before the top, whose levels check reads the lane's run. The own
 # checks of release 1.0, its hand-off set and the generated records follow, then the
 # sign-off and own checks of the 1.1 ECO and of the 1.2 metal-only ECO, whose checks
-# write the 1.1 and 1.2 hand-off sets. Every step runs even when an earlier one fails.
+# write the 1.1 and 1.2 hand-off sets, and last the 1.2 GHz grade's two levels and their
+# own checks with its hand-off set. Every step runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: lane top eco metal
+signoff: lane top eco metal grade
 	failed=0; \
 	signoff run signoff/iqc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
@@ -242,6 +262,9 @@ signoff: lane top eco metal
 	$(MAKE) eco-checks || failed=1; \
 	signoff run signoff/iqc_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) metal-checks || failed=1; \
+	signoff run signoff/iqc_lane_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/iqc_top_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) grade-checks || failed=1; \
 	exit $$failed
 
 clean-lane:

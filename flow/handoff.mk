@@ -38,7 +38,7 @@ $(HANDOFF)/iqc_top.lef $(HANDOFF)/iqc_top.spef &: $(HANDOFF_WORK)/layout.sha
 # TOP CONSTRAINTS
 # $(call handoff_constraints,MODE,CORNER) gives the session that writes the standalone
 # constraints of one mode (func or shift) at one corner (ss, tt or ff).
-handoff_sdc = constraints/iqc_top$(if $(filter shift,$(1)),_shift).sdc
+handoff_sdc = $(if $(filter shift,$(1)),constraints/iqc_top_shift.sdc,$(TOP_FUNC_SDC))
 handoff_lane_lib = $(LANE)/iqc_lane$(if $(filter shift,$(1)),_shift)_$(2).lib
 
 define handoff_constraints
@@ -130,7 +130,7 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	    entry $(HANDOFF)/iqc_top_shift_$$corner.lib "flow/top/handoff_views.tcl"; \
 	  done; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    entry $(HANDOFF)/iqc_top_func_$$corner.sdc "flow/top/handoff_sdc.tcl from constraints/iqc_top.sdc"; \
+	    entry $(HANDOFF)/iqc_top_func_$$corner.sdc "flow/top/handoff_sdc.tcl from $(TOP_FUNC_SDC)"; \
 	    entry $(HANDOFF)/iqc_top_shift_$$corner.sdc "flow/top/handoff_sdc.tcl from constraints/iqc_top_shift.sdc"; \
 	  done; \
 	  entry $(HANDOFF)/iqc_lane.gds "copy of $(LANE)/final.gds (lane GDS merge)"; \

@@ -3,7 +3,7 @@
 # HOLD BUFFERS BY PATH CLASS
 # Each level's latest stage, as the measurements read it. The table and the list of
 # buffers are written beside the log.
-HOLD_CLASSES_LANE = $(MEASURE_LANE) SHIFT_SDC=constraints/iqc_lane_shift.sdc
+HOLD_CLASSES_LANE = $(MEASURE_LANE) SHIFT_SDC=$(LANE_SHIFT_SDC)
 HOLD_CLASSES_TOP = $(MEASURE_TOP) FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=constraints/iqc_top_shift.sdc
 
 hold-classes:

@@ -17,7 +17,11 @@ set top_database build/iqc_top/9_eco.odb
 if {[info exists ::env(SCHEDULE_TOP_DB)] && $::env(SCHEDULE_TOP_DB) ne ""} {
   set top_database $::env(SCHEDULE_TOP_DB)
 }
-set released [list iqc_lane build/iqc_lane/8_final.odb iqc_top $top_database]
+set lane_database build/iqc_lane/8_final.odb
+if {[info exists ::env(SCHEDULE_LANE_DB)] && $::env(SCHEDULE_LANE_DB) ne ""} {
+  set lane_database $::env(SCHEDULE_LANE_DB)
+}
+set released [list iqc_lane $lane_database iqc_top $top_database]
 foreach {level database} $released {
   set view $::env(FLAT)/$level.source
   foreach file [list $database $view $::env(FLAT)/$level.v $::env(FLAT)/$level.spef] {

@@ -1,5 +1,5 @@
 source flow/common/liberty.tcl
-read_db $::env(RESULTS)/7_route.odb
+read_db $::env(RESULTS)/$::env(ROUTED_STAGE).odb
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 

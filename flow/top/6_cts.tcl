@@ -354,6 +354,16 @@ read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 estimate_parasitics -placement
 
+# SCHEDULED OFFSETS
+# TOP_OFFSETS may name a file that gives register groups a later clock than the balanced
+# tree, ahead of repair. Port delays then count from the new mean arrivals.
+if {[info exists ::env(TOP_OFFSETS)] && $::env(TOP_OFFSETS) ne ""} {
+  source $::env(TOP_OFFSETS)
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # Design and setup repair also put in hold buffers where a mode that met hold misses, so
 # the cells named holdN are counted from before them.

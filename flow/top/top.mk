@@ -26,6 +26,11 @@ $(TOP)/%: SHIFT_SDC := constraints/iqc_top_shift.sdc
 $(TOP)/%: MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 
 # TOP STAGES
+# TOP_REGISTER_REGIONS and TOP_OFFSETS may name the files that flow/top/regions.tcl and
+# flow/top/6_cts.tcl read for register blocks and scheduled clock offsets.
+TOP_REGISTER_REGIONS ?=
+TOP_OFFSETS ?=
+
 $(TOP)/1_synth.sha: $(LANE_LIB) FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_CELLS) $(LANE_LIB) tools/synth.tcl tools/tools.mk flow/common/dont_use.tcl
 
@@ -51,10 +56,11 @@ $(TOP)/4_scan.odb: $(TOP)/4_scan.sha
 	$(call stage,$(ROUTER_RUN) flow/top/4_scan.tcl,top scan flops,$(TOP)/4_scan.log)
 
 $(TOP)/5_1_global.sha: $(TOP)/4_scan.odb FORCE
-	@scripts/stamp.sh $@ $(TOP)/4_scan.sha flow/top/5_1_global.tcl flow/top/regions.tcl flow/common/scan_stitch.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+	@scripts/stamp.sh $@ $(TOP)/4_scan.sha flow/top/5_1_global.tcl flow/top/regions.tcl flow/common/scan_stitch.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC) \
+	  $(TOP_REGISTER_REGIONS)
 
 $(TOP)/5_1_global.odb: $(TOP)/5_1_global.sha
-	$(call stage,$(ROUTER_RUN) flow/top/5_1_global.tcl,top global placement and chains,$(TOP)/5_1_global.log)
+	$(call stage,TOP_REGISTER_REGIONS=$(TOP_REGISTER_REGIONS) $(ROUTER_RUN) flow/top/5_1_global.tcl,top global placement and chains,$(TOP)/5_1_global.log)
 
 $(TOP)/5_place.sha: $(TOP)/5_1_global.odb FORCE
 	@scripts/stamp.sh $@ $(TOP)/5_1_global.sha flow/top/5_place.tcl flow/common/checks.tcl flow/common/reports.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
@@ -63,10 +69,10 @@ $(TOP)/5_place.odb: $(TOP)/5_place.sha
 	$(call stage,$(ROUTER_RUN) flow/top/5_place.tcl,top placement,$(TOP)/5_place.log)
 
 $(TOP)/6_cts.sha: $(TOP)/5_place.odb FORCE
-	@scripts/stamp.sh $@ $(TOP)/5_place.sha flow/top/6_cts.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+	@scripts/stamp.sh $@ $(TOP)/5_place.sha flow/top/6_cts.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC) $(TOP_OFFSETS)
 
 $(TOP)/6_cts.odb: $(TOP)/6_cts.sha
-	$(call stage,$(ROUTER_RUN) flow/top/6_cts.tcl,top clock tree,$(TOP)/6_cts.log)
+	$(call stage,TOP_OFFSETS=$(TOP_OFFSETS) $(ROUTER_RUN) flow/top/6_cts.tcl,top clock tree,$(TOP)/6_cts.log)
 
 $(TOP)/7_1_global_route.sha: $(TOP)/6_cts.odb FORCE
 	@scripts/stamp.sh $@ $(TOP)/6_cts.sha flow/top/7_1_global_route.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
