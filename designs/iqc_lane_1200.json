@@ -74,7 +74,7 @@
   "config": "Makefile",
   "sdc": [
    "constraints/iqc_lane_1200.sdc",
-   "constraints/iqc_lane_shift.sdc"
+   "constraints/iqc_lane_1200_shift.sdc"
   ]
  },
  "goal": {

@@ -15,7 +15,7 @@ sdc = ["constraints/iqc_lane_1200.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/iqc_lane_shift.sdc"]
+sdc = ["constraints/iqc_lane_1200_shift.sdc"]
 
 # PORT BUDGETS
 # The lane keeps 200 ps of each boundary cycle, as at 1.0625 GHz, and the top the other
@@ -31,10 +31,21 @@ name = ["out_data", "scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.6333]
 
+# In shift mode the window and tap buses still come from top registers, so they keep the
+# 30 ps of a clock-to-output at FF; the scan ports, the reset and the outputs take none.
 [[timing.port]]
-name = ["*"]
+name = ["win_data", "tap_data", "tap_index", "tap_we", "tap_swap"]
+modes = ["shift"]
+input_ns = [0.03, 5.0]
+
+[[timing.port]]
+name = ["rst_dsp_n", "scan_in", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["out_data", "scan_out"]
+modes = ["shift"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]

@@ -1,4 +1,5 @@
-.PHONY: grade grade-rtl grade-bench grade-constraints grade-lane grade-lane-place grade-top grade-top-place clean-grade
+.PHONY: grade grade-rtl grade-bench grade-constraints grade-lane grade-lane-place grade-top grade-top-place clean-grade \
+        handoff-1200 check-lef-dropin-1200 check-lef-dropin-fault grade-checks grade-early
 
 # THE 1.2 GHZ GRADE
 # Release 2.0 implements both levels anew at 833.33 ps with release 1.2's function: its
@@ -39,15 +40,25 @@ grade-bench: $(GRADE)/tb/patched
 grade-constraints:
 	python3 scripts/grade_constraints.py --check
 
-# LEVELS
-# Each level runs the 1.0 stages with the grade's folder, sources and constraints.
-GRADE_LANE_VARS = LANE=$(GRADE_LANE) LANE_RTL="$(GRADE_LANE_RTL)" LANE_FUNC_SDC=constraints/iqc_lane_1200.sdc
-GRADE_TOP_VARS = $(GRADE_LANE_VARS) TOP=$(GRADE_TOP) TOP_RTL="$(GRADE_TOP_RTL)" TOP_FUNC_SDC=constraints/iqc_top_1200.sdc
+# LANE FLOORPLAN
+# The grade's lane keeps release 1.0's die, rows, tracks and pins, taken from the 1.0
+# lane's placement, where they are final.
+$(GRADE)/lane_floorplan.def: build/iqc_lane/5_place.odb scripts/floorplan_def.py
+	@mkdir -p $(@D)
+	python3 scripts/floorplan_def.py build/iqc_lane/5_place.def $@
 
-grade-lane-place: grade-rtl
+# LEVELS
+# Each level runs the 1.0 stages with the grade's folder, sources and constraints, and
+# the lane ends on an ECO stage on its routed database.
+GRADE_LANE_VARS = LANE=$(GRADE_LANE) LANE_RTL="$(GRADE_LANE_RTL)" LANE_FUNC_SDC=constraints/iqc_lane_1200.sdc \
+  LANE_SHIFT_SDC=constraints/iqc_lane_1200_shift.sdc LANE_ROUTED=7_2_eco LANE_FLOORPLAN=$(GRADE)/lane_floorplan.def
+GRADE_TOP_VARS = $(GRADE_LANE_VARS) TOP=$(GRADE_TOP) TOP_RTL="$(GRADE_TOP_RTL)" TOP_FUNC_SDC=constraints/iqc_top_1200.sdc \
+  TOP_OFFSETS=flow/grade/offsets.tcl
+
+grade-lane-place: grade-rtl $(GRADE)/lane_floorplan.def
 	$(MAKE) lane-place $(GRADE_LANE_VARS)
 
-grade-lane: grade-rtl
+grade-lane: grade-rtl $(GRADE)/lane_floorplan.def
 	$(MAKE) lane $(GRADE_LANE_VARS)
 
 grade-top-place: grade-lane
@@ -56,7 +67,58 @@ grade-top-place: grade-lane
 grade-top: grade-lane
 	$(MAKE) top $(GRADE_TOP_VARS)
 
-grade: grade-lane grade-top
+grade: grade-lane grade-top grade-bench
 
 clean-grade:
 	rm -rf $(GRADE) $(GRADE_LANE) $(GRADE_TOP)
+
+# HAND-OFF SET
+# The grade's set, from its own databases, the reference pins of its sign-off and its own
+# schedule record.
+GRADE_HANDOFF = HANDOFF=build/handoff_1200 HANDOFF_LEVEL=$(GRADE_TOP) HANDOFF_SCHEDULE=$(GRADE)/record/schedule.rst \
+  SIGNOFF_TIMING=build/signoff/iqc_top_1200/timing
+
+handoff-1200:
+	$(MAKE) handoff $(GRADE_TOP_VARS) $(GRADE_HANDOFF)
+
+# DROP-IN CHECK
+# The grade replaces release 1.0 in place, so its top LEF must have 1.0's outline and
+# every pin with its direction, use, layer and shapes. The check must fail on a LEF with
+# one pin shape moved.
+check-lef-dropin-1200:
+	python3 scripts/lef_dropin.py $(LEF_1.0) build/handoff_1200/iqc_top.lef
+
+check-lef-dropin-fault:
+	@mkdir -p $(GRADE)/fault
+	awk '!done && /RECT/ { $$2 = $$2 + 0.1; done = 1 } { print }' $(LEF_1.0) > $(GRADE)/fault/iqc_top.lef
+	if python3 scripts/lef_dropin.py $(LEF_1.0) $(GRADE)/fault/iqc_top.lef; then \
+	  echo "check-lef-dropin-fault: the check passed a moved pin shape"; exit 1; fi
+
+# OWN CHECKS ON THE GRADE
+# The checks of release 1.0 on the grade's two levels, each into a folder of its own, with
+# the grade's constraints and RTL.
+GRADE_LEVEL = $(GRADE_TOP_VARS) MEASURE=$(GRADE)/measure FLAT=$(GRADE)/flat FLAT_FUNC_SDC=constraints/iqc_top_1200.sdc
+GRADE_XPROP_FILES = $(sort $(wildcard $(GRADE)/rtl/*.sv)) $(sort $(wildcard sim/*.sv)) tests/xprop/iqc_xprop_tb.sv
+
+grade-checks: grade-rtl
+	failed=0; \
+	for check in measure-lane measure-top measure-flat hold-classes lane-scan-flush; do \
+	  $(MAKE) $$check $(GRADE_LEVEL) || failed=1; \
+	done; \
+	$(MAKE) top-scan-flush $(GRADE_LEVEL) TOP_SCAN=$(GRADE)/scan || failed=1; \
+	$(MAKE) xprop XPROP=$(GRADE)/xprop XPROP_FILES="$(GRADE_XPROP_FILES)" || failed=1; \
+	$(MAKE) schedule $(GRADE_LEVEL) RECORD=$(GRADE)/record SCHEDULE_TOP_DB=$(GRADE_TOP)/9_eco.odb \
+	  SCHEDULE_LANE_DB=$(GRADE_LANE)/8_final.odb SIGNOFF_TIMING=build/signoff/iqc_top_1200/timing || failed=1; \
+	$(MAKE) handoff-1200 || failed=1; \
+	$(MAKE) check-top-abstract $(GRADE_TOP_VARS) $(GRADE_HANDOFF) || failed=1; \
+	$(MAKE) check-lef-dropin-1200 || failed=1; \
+	exit $$failed
+
+# EARLY SIGN-OFF
+# Constraints and taps of the grade's placed lane, and the constraints of its top on the
+# synthesized netlist, which reads the lane's views from LANE_VIEWS_FROM.
+grade-early: grade-rtl $(GRADE)/lane_floorplan.def
+	$(MAKE) lane-place $(GRADE_LANE_VARS)
+	signoff run signoff/iqc_lane_1200.toml --early $(GRADE_LANE)/5_place.def
+	$(MAKE) top-synth $(GRADE_TOP_VARS)
+	signoff run signoff/iqc_top_1200.toml --early $(GRADE_TOP)/1_synth.v
