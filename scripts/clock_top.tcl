@@ -20,14 +20,19 @@ proc spread {values} {
 }
 
 # CLK_DSP SINKS
-# Registers and memory clock pins of the top and every register inside the lanes. The
-# tree schedules no offsets yet, so every sink counts as unscheduled.
+# Registers and memory clock pins of the top and every register inside the lanes. A
+# register whose clock comes from a buffer of the scheduled-offset step (clk_offset_GROUP_*)
+# is scheduled, and is held to 120 ps from the balanced arrival instead of the spread.
 set lane_sinks [dict create]
 set top_sinks {}
 set memory_sinks {}
+set scheduled [dict create]
 foreach pin [all_registers -rise_clock clk_dsp -clock_pins -edge_triggered] {
   set time [arrival $pin]
-  if {[regexp {^(u_lane_[0-9]+)/} [get_full_name $pin] -> lane]} {
+  set driver [get_full_name [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+  if {[regexp {^clk_offset_(.+)_[0-9]+_[0-9]+$} $driver -> group]} {
+    dict lappend scheduled $group $time
+  } elseif {[regexp {^(u_lane_[0-9]+)/} [get_full_name $pin] -> lane]} {
     dict lappend lane_sinks $lane $time
   } elseif {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend memory_sinks $time
@@ -41,8 +46,16 @@ if {[lsort [dict keys $lane_sinks]] ne [lsort $lanes] || ![llength $top_sinks] |
   exit 1
 }
 set all [concat $top_sinks $memory_sinks {*}[dict values $lane_sinks]]
-set latest [tcl::mathfunc::max {*}$all]
 set gap [spread $all]
+set registers [concat $top_sinks {*}[dict values $lane_sinks]]
+set balanced [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set latest [tcl::mathfunc::max {*}$all {*}[concat {*}[dict values $scheduled]]]
+set farthest 0.0
+dict for {group times} $scheduled {
+  foreach time $times {
+    set farthest [expr {max($farthest, abs($time - $balanced))}]
+  }
+}
 
 # LANES IN PLACE
 set report [open $flat/clock.rpt w]
@@ -71,7 +84,13 @@ foreach clock {clk_obs pclk} {
   set insertion($clock) [tcl::mathfunc::max {*}$times]
   puts $report [format "%s: %d sinks %.1f to %.1f ps" $clock [llength $times] [tcl::mathfunc::min {*}$times] $insertion($clock)]
 }
-puts $report [format "clk_dsp: latest sink %.1f ps, all %d sinks within %.1f ps" $latest [llength $all] $gap]
+puts $report [format "clk_dsp: latest sink %.1f ps, all %d unscheduled sinks within %.1f ps, registers' balanced arrival %.1f ps" \
+  $latest [llength $all] $gap $balanced]
+dict for {group times} $scheduled {
+  puts $report [format "  scheduled %s: %d registers %.1f to %.1f ps, mean %+.1f ps from the balanced arrival" $group \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $balanced}]]
+}
 puts $report [format "  %d top registers %.1f to %.1f ps, %d memory pins %.1f to %.1f ps" \
   [llength $top_sinks] [tcl::mathfunc::min {*}$top_sinks] [tcl::mathfunc::max {*}$top_sinks] \
   [llength $memory_sinks] [tcl::mathfunc::min {*}$memory_sinks] [tcl::mathfunc::max {*}$memory_sinks]]
@@ -82,9 +101,13 @@ puts [exec cat $flat/clock.rpt]
 
 # VERDICT
 # Latest clk_dsp sink 595 ps, clk_obs 350 ps, every unscheduled clk_dsp sink within
-# 100 ps, and each lane in place within its own 350 ps and 80 ps.
-set ok [expr {$latest <= 595.0 && $insertion(clk_obs) <= 350.0 && $gap <= 100.0 && $lane_insertion <= 350.0 && $lane_skew <= 80.0}]
-puts [format "%s iqc_top clock: clk_dsp latest sink %.1f ps (limit 595), sinks within %.1f ps (limit 100),\
-  clk_obs %.1f ps (limit 350), lanes in place %.1f ps and skew %.1f ps (limits 350, 80)" \
-  [expr {$ok ? "PASS" : "FAIL"}] $latest $gap $insertion(clk_obs) $lane_insertion $lane_skew]
+# 100 ps, every scheduled one within 120 ps of the balanced arrival, and each lane in
+# place within its own 350 ps and 80 ps.
+set ok [expr {$latest <= 595.0 && $insertion(clk_obs) <= 350.0 && $gap <= 100.0 && $farthest <= 120.0 &&
+  $lane_insertion <= 350.0 && $lane_skew <= 80.0}]
+puts [format "%s iqc_top clock: clk_dsp latest sink %.1f ps (limit 595), unscheduled sinks within %.1f ps (limit 100),\
+  %d scheduled sinks at most %.1f ps from the balanced arrival (limit 120), clk_obs %.1f ps (limit 350),\
+  lanes in place %.1f ps and skew %.1f ps (limits 350, 80)" \
+  [expr {$ok ? "PASS" : "FAIL"}] $latest $gap [llength [concat {*}[dict values $scheduled]]] $farthest \
+  $insertion(clk_obs) $lane_insertion $lane_skew]
 exit [expr {!$ok}]
