@@ -49,7 +49,7 @@ foreach path $paths {
   set start [get_full_name [get_property $path startpoint]]
   set key [regsub -all {\[[0-9]+\]} $end {}]
   set key [regsub -all {u_lane_[0-9]+} $key {u_lane_*}]
-  set key [regsub {(\$_[A-Z_]+_)?/[A-Z]+$} $key {}]
+  set key [regsub {(\$_[A-Z0-9_]+_)?/[A-Z]+$} $key {}]
   set key [regsub -all {_[0-9]+$} $key {}]
   if {![dict exists $groups $key] || $slack < [lindex [dict get $groups $key] 0]} {
     set count [expr {[dict exists $groups $key] ? [lindex [dict get $groups $key] 1] : 0}]

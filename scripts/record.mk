@@ -15,6 +15,7 @@ SCHEDULE_PORTS = $(RECORD)/port_arrivals.rst
 SCHEDULE_TARGET = schedule
 SCHEDULE_TOP_DB ?=
 SCHEDULE_LANE_DB ?=
+SCHEDULE_OFFSETS ?=
 SCHEDULE_RUN = RECORD=$(RECORD) FLAT=$(FLAT) SIGNOFF_TIMING=$(SIGNOFF_TIMING) SCHEDULE_TOP_DB=$(SCHEDULE_TOP_DB) \
   SCHEDULE_LANE_DB=$(SCHEDULE_LANE_DB) $(ROUTER_RUN) scripts/schedule.tcl
 
@@ -27,7 +28,8 @@ schedule: measure-flat-views
 	  { grep '^FAIL' $(RECORD)/schedule_ff.log || tail -n 5 $(RECORD)/schedule_ff.log; exit 1; }
 	@grep '^PASS schedule FF' $(RECORD)/schedule_ff.log
 	python3 scripts/schedule_record.py --record $(RECORD) --output $(SCHEDULE_RECORD) --ports $(SCHEDULE_PORTS) \
-	  --commit $(LAYOUT_COMMIT) --target $(SCHEDULE_TARGET) $(if $(SIGNOFF_TIMING),--signoff "$(SIGNOFF_RUN)")
+	  --commit $(LAYOUT_COMMIT) --target $(SCHEDULE_TARGET) $(if $(SIGNOFF_TIMING),--signoff "$(SIGNOFF_RUN)") \
+	  $(if $(SCHEDULE_OFFSETS),--offsets $(SCHEDULE_OFFSETS))
 
 # The committed record and port arrivals in runs/, from the same sessions.
 schedule-record: SCHEDULE_RECORD = runs/schedule.rst

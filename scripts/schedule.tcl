@@ -252,15 +252,29 @@ foreach {mode clock} {func clk_dsp func clk_obs func pclk shift scan_clk} {
 # Offsets from the balanced arrival, by group. The sinks more than 20 ps off are chosen
 # at SS, and the FF session reads that list back, so that both corners judge the same
 # sinks.
+# A register whose clock comes from a buffer of the scheduled-offset step (named
+# clk_offset_GROUP_*) belongs to that group.
+proc offset_group {pin} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [regexp {^clk_offset_(.+)_[0-9]+_[0-9]+$} \
+      [get_full_name [get_cells -of_objects $drivers]] -> group]} {
+    return $group
+  }
+  return ""
+}
+
 set off_limit 20.0
 set groups [dict create]
 foreach clock {clk_dsp clk_obs} {
   dict for {name sink} $arrivals($clock) {
-    lassign $sink kind time
+    lassign $sink kind time pin
     if {$kind eq "gate"} {
       continue
     }
     set group [expr {$kind eq "memory" ? "[unit_of $name] memories" : [unit_of $name]}]
+    if {$kind ne "memory" && [set scheduled [offset_group $pin]] ne ""} {
+      set group "scheduled $scheduled"
+    }
     dict lappend groups [list $clock $group] [list $name [expr {$time - $balanced($clock)}]]
   }
 }

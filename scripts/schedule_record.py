@@ -129,7 +129,12 @@ def balanced_table(sessions):
     return simple_table(header, rows)
 
 
-def cause(clock, group, sessions):
+def cause(clock, group, sessions, offsets=None):
+    if group.startswith("scheduled "):
+        name = group.split(" ", 1)[1]
+        if not offsets or name not in offsets:
+            fail(f"the scheduled group {name} is not in the offsets report")
+        return f"scheduled offset ({offsets[name]['reason']})"
     top_offset = float(sessions["SS"]["balanced"][clock][9]) - float(sessions["SS"]["balanced"][clock][0])
     if group.endswith(" memories"):
         return f"SRAM clock pins on the register tree, whose registers average {signed(top_offset)} ps at SS"
@@ -140,7 +145,7 @@ def cause(clock, group, sessions):
     return f"top register tree, whose registers average {signed(top_offset)} ps at SS"
 
 
-def sink_table(sessions):
+def sink_table(sessions, offsets=None):
     rows = []
     slow, fast = sessions["SS"], sessions["FF"]
     for key in sorted(slow["listed"]):
@@ -153,7 +158,7 @@ def sink_table(sessions):
         total = slow["group"][key][0]
         rows.append([
             clock, group_name(group), f"{int(count):,} of {int(total):,}", span(low, high), span(fast_low, fast_high),
-            "not intentional", cause(clock, group, sessions),
+            "yes" if group.startswith("scheduled ") else "not intentional", cause(clock, group, sessions, offsets),
             units(sources, fast["listed"][key][6]), units(targets, fast["listed"][key][7]),
             f"{slack(setup_in)} / {slack(setup_out)}", f"{slack(hold_in)} / {slack(hold_out)}",
         ])
@@ -167,6 +172,8 @@ def sink_table(sessions):
 def group_name(group):
     if group.endswith(" memories"):
         return f"``{group.split()[0]}`` SRAM clock pins"
+    if group.startswith("scheduled "):
+        return f"scheduled group ``{group.split(' ', 1)[1]}``"
     if group == "iqc_top":
         return "``iqc_top`` outside any unit"
     return f"``{group}``"
@@ -239,6 +246,25 @@ def port_tables(sessions, signoff):
 
 
 # WRITE
+def read_offsets(path):
+    if not path.exists():
+        fail(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("group, registers"):
+        fail(f"{path} has no header line")
+    offsets = {}
+    for line in lines[1:]:
+        fields = [field.strip() for field in line.split(",", 8)]
+        if len(fields) != 9:
+            fail(f"{path}: cannot read '{line}'")
+        name, registers, _, _, _, target, before, after, reason = fields
+        offsets[name] = {"registers": int(registers), "target": int(target),
+                         "moved": f"{float(after) - float(before):.1f}", "reason": reason}
+    if not offsets:
+        fail(f"{path} names no group")
+    return offsets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--record", required=True, type=Path)
@@ -247,7 +273,9 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--target", required=True)
     parser.add_argument("--signoff", default="")
+    parser.add_argument("--offsets", type=Path)
     arguments = parser.parse_args()
+    offsets = read_offsets(arguments.offsets) if arguments.offsets else None
 
     sessions = {corner: read_session(arguments.record / f"schedule_{corner.lower()}.tsv", corner) for corner in CORNERS}
     signoff = arguments.signoff
@@ -261,8 +289,20 @@ def main():
     worst_setup = min(slow_classes.items(), key=lambda item: float(item[1][0]))
     worst_hold = min(fast_classes.items(), key=lambda item: float(item[1][0]))
     met = float(worst_setup[1][0]) >= 0 and float(worst_hold[1][0]) >= 0
-    verdict = ("Every class meets setup and hold without an offset." if met
-               else "At least one class misses setup or hold without an offset.")
+    scheduled = sorted(group.split(" ", 1)[1] for clock, group in sessions["SS"]["listed"] if group.startswith("scheduled "))
+    if sorted(offsets or {}) != scheduled:
+        fail(f"the layout has the scheduled groups {scheduled}, the offsets report {sorted(offsets or {})}")
+    with_offsets = "" if not scheduled else " on this layout, with its offsets"
+    verdict = (f"Every class meets setup and hold{with_offsets or ' without an offset'}." if met
+               else f"At least one class misses setup or hold{with_offsets or ' without an offset'}.")
+    if scheduled:
+        opening = (f"{len(scheduled)} register groups take a scheduled clock offset, which the clock tree "
+                   f"step gives them by query after the balanced tree is built: "
+                   + ", ".join(f"{name} ({offsets[name]['registers']} registers, target +{offsets[name]['target']} ps, "
+                               f"{signed(offsets[name]['moved'])} ps over their balanced tree at SS)" for name in scheduled)
+                   + ". Their rows in the sink table below give the path each serves and the slack on both sides. ")
+    else:
+        opening = "No clock offset is scheduled in this design. "
 
     slow_balanced = sessions["SS"]["balanced"]["clk_dsp"]
     top_late = float(slow_balanced[9]) - float(slow_balanced[5])
@@ -271,7 +311,7 @@ def main():
 
     record = "\n\n".join(wrap([
         heading("Skew schedule record", "="),
-        "No clock offset is scheduled in this design. The clk_dsp tree runs as a trunk from the "
+        opening + "The clk_dsp tree runs as a trunk from the "
         "east root to the lane array, where an H-tree feeds the eight lane clock pins, and its "
         "other branches reach the top's registers. The SRAM clock pins hang on the register tree. "
         "An arrival here is the "
@@ -292,7 +332,7 @@ def main():
         f"them. At SS the top's registers average {top_late:.1f} ps after the lanes' registers, "
         f"which is why most of the top's units are listed. The paths in and out name the units at "
         f"the other end of the 50 worst paths into and out of the listed sinks at either corner.",
-        sink_table(sessions),
+        sink_table(sessions, offsets),
         heading("Paths planned for an offset", "-"),
         "The implementation plan (Clocks and modes) expected these paths to need an offset. "
         "Each row gives the worst path of the class, with the clock arrival at its launching and "

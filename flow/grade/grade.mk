@@ -1,5 +1,6 @@
 .PHONY: grade grade-rtl grade-bench grade-constraints grade-lane grade-lane-place grade-top grade-top-place clean-grade \
-        handoff-1200 check-lef-dropin-1200 check-lef-dropin-fault grade-checks grade-early
+        handoff-1200 check-lef-dropin-1200 check-lef-dropin-fault grade-checks grade-early grade-run \
+        grade-budget-table measure-offset-fault
 
 # THE 1.2 GHZ GRADE
 # Release 2.0 implements both levels anew at 833.33 ps with release 1.2's function: its
@@ -40,6 +41,10 @@ grade-bench: $(GRADE)/tb/patched
 grade-constraints:
 	python3 scripts/grade_constraints.py --check
 
+# The budget table in runs/grade from the budget files beside it.
+grade-budget-table:
+	python3 scripts/grade_budget_table.py runs/grade > runs/grade/budget.rst
+
 # LANE FLOORPLAN
 # The grade's lane keeps release 1.0's die, rows, tracks and pins, taken from the 1.0
 # lane's placement, where they are final.
@@ -47,13 +52,18 @@ $(GRADE)/lane_floorplan.def: build/iqc_lane/5_place.odb scripts/floorplan_def.py
 	@mkdir -p $(@D)
 	python3 scripts/floorplan_def.py build/iqc_lane/5_place.def $@
 
+# The grade's top takes release 1.0's pins from the 1.0 top's placement in the same way.
+$(GRADE)/top_floorplan.def: build/iqc_top/5_place.odb scripts/floorplan_def.py
+	@mkdir -p $(@D)
+	python3 scripts/floorplan_def.py build/iqc_top/5_place.def $@
+
 # LEVELS
 # Each level runs the 1.0 stages with the grade's folder, sources and constraints, and
 # the lane ends on an ECO stage on its routed database.
 GRADE_LANE_VARS = LANE=$(GRADE_LANE) LANE_RTL="$(GRADE_LANE_RTL)" LANE_FUNC_SDC=constraints/iqc_lane_1200.sdc \
   LANE_SHIFT_SDC=constraints/iqc_lane_1200_shift.sdc LANE_ROUTED=7_2_eco LANE_FLOORPLAN=$(GRADE)/lane_floorplan.def
 GRADE_TOP_VARS = $(GRADE_LANE_VARS) TOP=$(GRADE_TOP) TOP_RTL="$(GRADE_TOP_RTL)" TOP_FUNC_SDC=constraints/iqc_top_1200.sdc \
-  TOP_OFFSETS=flow/grade/offsets.tcl
+  TOP_OFFSETS=flow/grade/offsets.tcl TOP_PINS=$(GRADE)/top_floorplan.def
 
 grade-lane-place: grade-rtl $(GRADE)/lane_floorplan.def
 	$(MAKE) lane-place $(GRADE_LANE_VARS)
@@ -61,10 +71,10 @@ grade-lane-place: grade-rtl $(GRADE)/lane_floorplan.def
 grade-lane: grade-rtl $(GRADE)/lane_floorplan.def
 	$(MAKE) lane $(GRADE_LANE_VARS)
 
-grade-top-place: grade-lane
+grade-top-place: grade-lane $(GRADE)/top_floorplan.def
 	$(MAKE) top-place $(GRADE_TOP_VARS)
 
-grade-top: grade-lane
+grade-top: grade-lane $(GRADE)/top_floorplan.def
 	$(MAKE) top $(GRADE_TOP_VARS)
 
 grade: grade-lane grade-top grade-bench
@@ -83,10 +93,11 @@ handoff-1200:
 
 # DROP-IN CHECK
 # The grade replaces release 1.0 in place, so its top LEF must have 1.0's outline and
-# every pin with its direction, use, layer and shapes. The check must fail on a LEF with
-# one pin shape moved.
+# every pin with its direction, use, layer and shapes, and so must its lane's. The check
+# must fail on a LEF with one pin shape moved.
 check-lef-dropin-1200:
 	python3 scripts/lef_dropin.py $(LEF_1.0) build/handoff_1200/iqc_top.lef
+	python3 scripts/lef_dropin.py build/iqc_lane/iqc_lane.lef build/handoff_1200/iqc_lane.lef
 
 check-lef-dropin-fault:
 	@mkdir -p $(GRADE)/fault
@@ -108,7 +119,8 @@ grade-checks: grade-rtl
 	$(MAKE) top-scan-flush $(GRADE_LEVEL) TOP_SCAN=$(GRADE)/scan || failed=1; \
 	$(MAKE) xprop XPROP=$(GRADE)/xprop XPROP_FILES="$(GRADE_XPROP_FILES)" || failed=1; \
 	$(MAKE) schedule $(GRADE_LEVEL) RECORD=$(GRADE)/record SCHEDULE_TOP_DB=$(GRADE_TOP)/9_eco.odb \
-	  SCHEDULE_LANE_DB=$(GRADE_LANE)/8_final.odb SIGNOFF_TIMING=build/signoff/iqc_top_1200/timing || failed=1; \
+	  SCHEDULE_LANE_DB=$(GRADE_LANE)/8_final.odb SIGNOFF_TIMING=build/signoff/iqc_top_1200/timing \
+	  SCHEDULE_OFFSETS=$(GRADE_TOP)/offsets.rpt SCHEDULE_EXTRA_CLASSES=flow/grade/schedule_classes.tcl || failed=1; \
 	$(MAKE) handoff-1200 || failed=1; \
 	$(MAKE) check-top-abstract $(GRADE_TOP_VARS) $(GRADE_HANDOFF) || failed=1; \
 	$(MAKE) check-lef-dropin-1200 || failed=1; \
@@ -122,3 +134,30 @@ grade-early: grade-rtl $(GRADE)/lane_floorplan.def
 	signoff run signoff/iqc_lane_1200.toml --early $(GRADE_LANE)/5_place.def
 	$(MAKE) top-synth $(GRADE_TOP_VARS)
 	signoff run signoff/iqc_top_1200.toml --early $(GRADE_TOP)/1_synth.v
+
+# ANY TARGET ON THE GRADE
+# make grade-run RUN=TARGET runs one of the levels' targets with every variable of the
+# grade, since a target given only the grade's folders would rebuild them from 1.0's RTL.
+grade-run: grade-rtl $(GRADE)/lane_floorplan.def $(GRADE)/top_floorplan.def
+	$(if $(RUN),,$(error RUN names no target))
+	$(MAKE) $(RUN) $(GRADE_LEVEL)
+
+# BAD INPUT FOR THE SCHEDULED-SINK LIMIT
+# The top clock check must fail when a scheduled group lies more than 120 ps from the
+# balanced arrival: one offset buffer of the grade's clock tree stage goes behind twelve
+# more, and the flat views are made from that database with the grade's routed lane.
+GRADE_FAULT := $(GRADE)/fault
+
+measure-offset-fault: $(GRADE_TOP)/6_cts.odb
+	rm -rf $(GRADE_FAULT)/late_offset $(GRADE_FAULT)/flat_late_offset; mkdir -p $(GRADE_FAULT)
+	DESIGN=iqc_top RESULTS=$(GRADE_TOP) MEASURE_DB=$(GRADE_TOP)/6_cts.odb FAULT=$(GRADE_FAULT)/late_offset \
+	  $(ROUTER_RUN) tests/cases/measure/late_offset.tcl > $(GRADE_FAULT)/late_offset.log 2>&1
+	DESIGN=iqc_lane RESULTS=$(GRADE_LANE) MACROS= FUNC_SDC=constraints/iqc_lane_1200.sdc FLAT=$(GRADE_FAULT)/flat_late_offset \
+	  $(ROUTER_RUN) scripts/flat_parasitics.tcl > $(GRADE_FAULT)/flat_late_offset.log 2>&1
+	DESIGN=iqc_top RESULTS=$(GRADE_TOP) MACROS="fakeram_256x64 fakeram7_128x64 fakeregfile_128x64" \
+	  MEASURE_DB=$$(ls $(GRADE_FAULT)/late_offset/*.odb) FLAT=$(GRADE_FAULT)/flat_late_offset \
+	  $(ROUTER_RUN) scripts/flat_parasitics.tcl >> $(GRADE_FAULT)/flat_late_offset.log 2>&1
+	if FLAT=$(GRADE_FAULT)/flat_late_offset FLAT_FUNC_SDC=constraints/iqc_top_1200.sdc $(ROUTER_RUN) scripts/clock_top.tcl \
+	  > $(GRADE_FAULT)/clock_top.log 2>&1; then \
+	  echo "measure-offset-fault: the check passed a scheduled group beyond 120 ps"; exit 1; fi
+	grep -E '^FAIL iqc_top clock: .* scheduled sinks at most (1[2-9][0-9]|[2-9][0-9][0-9])\.' $(GRADE_FAULT)/clock_top.log

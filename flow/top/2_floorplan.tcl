@@ -243,7 +243,14 @@ set_io_pin_constraint -pin_names $apb_ports \
 set_io_pin_constraint -pin_names $test_ports \
   -region [format "right:%.3f-%.3f" [expr {$core_bottom + 5}] [expr {$core_middle - 10}]] -group
 
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5
+# A later grade of the top keeps the released pins, which it reads from the released
+# layout (TOP_PINS), so that it replaces that release in place.
+if {[info exists ::env(TOP_PINS)] && $::env(TOP_PINS) ne ""} {
+  source flow/common/pins_from_def.tcl
+  puts "pins: [place_pins_from_def $::env(TOP_PINS)] placed from $::env(TOP_PINS)"
+} else {
+  place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5
+}
 
 # SUMMARY
 set macro_area 0.0

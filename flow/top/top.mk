@@ -27,9 +27,11 @@ $(TOP)/%: MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 
 # TOP STAGES
 # TOP_REGISTER_REGIONS and TOP_OFFSETS may name the files that flow/top/regions.tcl and
-# flow/top/6_cts.tcl read for register blocks and scheduled clock offsets.
+# flow/top/6_cts.tcl read for register blocks and scheduled clock offsets, and TOP_PINS a
+# DEF whose pins the floorplan takes.
 TOP_REGISTER_REGIONS ?=
 TOP_OFFSETS ?=
+TOP_PINS ?=
 
 $(TOP)/1_synth.sha: $(LANE_LIB) FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_CELLS) $(LANE_LIB) tools/synth.tcl tools/tools.mk flow/common/dont_use.tcl
@@ -37,11 +39,12 @@ $(TOP)/1_synth.sha: $(LANE_LIB) FORCE
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha
 	$(call stage,$(SYNTH_RUN) iqc_top $(TOP) $(SYNTH_THREADS) $(TOP_FUNC_SDC) $(TOP_RTL),top synthesis,$(TOP)/1_synth.log)
 
-$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
-	@scripts/stamp.sh $@ $(TOP)/1_synth.sha flow/top/2_floorplan.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC) tools/tools.mk
+$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(LANE_VIEWS) $(TOP_PINS) FORCE
+	@scripts/stamp.sh $@ $(TOP)/1_synth.sha flow/top/2_floorplan.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC) tools/tools.mk \
+	  $(if $(TOP_PINS),flow/common/pins_from_def.tcl $(TOP_PINS))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
-	$(call stage,$(ROUTER_RUN) flow/top/2_floorplan.tcl,top floorplan,$(TOP)/2_floorplan.log)
+	$(call stage,TOP_PINS=$(TOP_PINS) $(ROUTER_RUN) flow/top/2_floorplan.tcl,top floorplan,$(TOP)/2_floorplan.log)
 
 $(TOP)/3_pdn.sha: $(TOP)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(TOP)/2_floorplan.sha flow/top/3_pdn.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
