@@ -63,7 +63,7 @@ $(GRADE)/top_floorplan.def: build/iqc_top/5_place.odb scripts/floorplan_def.py
 GRADE_LANE_VARS = LANE=$(GRADE_LANE) LANE_RTL="$(GRADE_LANE_RTL)" LANE_FUNC_SDC=constraints/iqc_lane_1200.sdc \
   LANE_SHIFT_SDC=constraints/iqc_lane_1200_shift.sdc LANE_ROUTED=7_2_eco LANE_FLOORPLAN=$(GRADE)/lane_floorplan.def
 GRADE_TOP_VARS = $(GRADE_LANE_VARS) TOP=$(GRADE_TOP) TOP_RTL="$(GRADE_TOP_RTL)" TOP_FUNC_SDC=constraints/iqc_top_1200.sdc \
-  TOP_OFFSETS=flow/grade/offsets.tcl TOP_PINS=$(GRADE)/top_floorplan.def
+  TOP_OFFSETS=flow/grade/offsets.tcl TOP_PINS=$(GRADE)/top_floorplan.def TOP_SPARES=flow/grade/spares.tcl
 
 grade-lane-place: grade-rtl $(GRADE)/lane_floorplan.def
 	$(MAKE) lane-place $(GRADE_LANE_VARS)

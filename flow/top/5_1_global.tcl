@@ -41,6 +41,13 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# SPARE CELLS
+# TOP_SPARES may name a file that puts in spare cells by their units, ahead of the timing
+# pass, which then spreads them, and of the chains, which take the spare flops.
+if {[info exists ::env(TOP_SPARES)] && $::env(TOP_SPARES) ne ""} {
+  source $::env(TOP_SPARES)
+}
 global_placement -timing_driven -routability_driven -incremental -density 0.65
 
 # SCAN CHAINS
