@@ -1,5 +1,5 @@
 # PINS FROM A RELEASED LAYOUT
-# Each signal pin of the DEF that pins_def names goes on the same layer, place and size.
+# Each signal pin of the DEF that pins_def names gets the same layer and shape.
 # Supply pins are the power grid's and are left out.
 proc place_pins_from_def {pins_def} {
   set file [open $pins_def]
@@ -31,10 +31,19 @@ proc place_pins_from_def {pins_def} {
       if {$layer eq "" || $orient ne "N"} {
         error "pins: $name in $pins_def has no layer or is not placed N"
       }
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      place_pin -pin_name $name -layer $layer \
-        -location [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]] \
-        -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+      # The shape goes in as the DEF gives it, since place_pin centres a pin and would round
+      # an odd-sized shape one unit off.
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "pins: $name in $pins_def is no port of the design"
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+        [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+      $bpin setPlacementStatus PLACED
       incr placed
     }
   }
