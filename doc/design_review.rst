@@ -192,3 +192,46 @@ metal stages or the specification.
      - The fit reads rows 2 to 125 only, so a clip in rows 0, 1, 126 or 127 refuses a fit that no term of it would have used.
      - Kept: every stored row counts, which needs no row compare in the spares; the specification states the rule and the reason.
      - bench ``test=loopback``: a clip on row 0 and on row 127 reads invalid and clipped, and the FIT is refused
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan for the 1.2 GHz grade was reviewed from the requirements and the project as
+released in 1.2, by reading and arithmetic against the budgets. Every clk_dsp and clk_obs
+path loses 107.8 ps. Each fix is in the plan's section on the grade, and each row names
+the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - A budget taken from 1.0's offset classes and flat timing's ten worst paths misses classes that fail at 833 ps: engine outputs, the sequencer's select into the coefficients, the address synchronizers into ``capture_row_q``, the tap-bank SRAM inputs, the tap loader and the DAC capture writes.
+     - The budget table holds every endpoint group of release 1.2's flat timing re-timed at 833 ps and of a trial synthesized and placed at 833 ps, and each class under +20 ps has a planned fix before RTL work.
+     - ``runs/grade/budget.rst`` (``scripts/grade_budget.tcl``, ``scripts/grade_budget_table.py``); grade sign-off setup at SS (run 18)
+   * - S2
+     - high
+     - The loopback input keeps 335 ps at 1.2 GHz, and the 1.2 path used about 349 ps. An offset barely helps, since the ``lb_data`` and ``lb_valid`` registers set most of clk_obs's mean, which the port budget counts from.
+     - The class is in the table. The registers stay in the west block at the pins, and the path report splits the port buffer and wire from the hold buffers before any fix is chosen.
+     - grade sign-off setup and hold on ``lb_data`` and ``lb_valid``; the path report in ``runs/18_grade.rst``
+   * - S3
+     - medium
+     - A later clock on ``u_window.in_q`` takes ``smp_valid`` and ``smp_data`` below hold at FF, and the hold buffers that repair it give back more setup than the offset gained.
+     - No offset on ``in_q``. The valid is registered in one flop apart from the samples, and the zeroing moves behind the register at the same latency (``eco/rtl_1200.patch``).
+     - grade sign-off on the sample port paths; the locked bench at latency 9
+   * - S4
+     - medium
+     - The IR estimate of 1.30% x 1.2 / 1.0625 = 1.47% at the top's VSS comes before SLVT, upsizing and new hold buffers. The worst point is the clk_obs tree in the west block.
+     - IR is run on the 1.2 layout with 1.2 GHz SRAM power before the grade is built, and the grid is tightened over the west block if the grade's drop needs it.
+     - IR in the grade's sign-off, with the worst point in ``runs/18_grade.rst``
+   * - S5
+     - medium
+     - The lane's product and tree stages miss by 69 and 76 ps together at 833 ps. Moving a compressor level does not change the sum, and offsets on both put ``total_q`` past the 120 ps limit.
+     - The lane is synthesized at 833 ps first and its stages read. The upper carry-propagate bits or the DC offset move into the round and saturate stage only if the stages still miss, keeping latency 9.
+     - lane sign-off setup at SS at 833 ps (run 18); the locked bench

@@ -17,7 +17,9 @@ keeps every cell of 1.1 in its place with its master, fill included. Release 1.1
 clipped-capture flag and reads revision 1; release 1.0 also lacks the clip flags and the
 spare cells and reads revision 0. Every release builds from this repository: ``make top``
 and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1, and
-``make metal`` and ``make handoff`` give 1.2. The *release notes* name the commit of each.
+``make metal`` and ``make handoff`` give 1.2. Release 2.0 is release 1.2 at 1.2 GHz, built
+anew with 1.0's outline and pins (``make grade`` and ``make handoff-1200``, section "Release
+2.0" below). The *release notes* name the commit of each.
 
 Masks changed in 1.2
 ~~~~~~~~~~~~~~~~~~~~
@@ -63,6 +65,48 @@ V8            3,125       3,125       0           0
 The via column names the via that every differing cut belongs to. The generated supply
 vias are the same in both layouts. No M1 wire changes, but the M1 mask still differs,
 because it holds the landing pads of the VIA12 cuts that 1.2 removes and adds.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 replaces release 1.2 in place for a chip whose DAC runs at 9.6 GS/s: ``clk_dsp``
+and ``clk_obs`` at 1.2 GHz, with the function, registers and cycle behaviour of 1.2. Its top
+LEF has 1.0's outline and every pin of 1.0 on the same layer with the same shape, and so
+has its lane's (``make check-lef-dropin-1200``). ``make handoff-1200`` writes its set into
+``build/handoff_1200``, with the same files as the 1.2 set, from the grade's databases
+(``build/iqc_top_1200/9_eco.odb`` and ``build/iqc_lane_1200/8_final.odb``), the reference
+pins of its own sign-off and its own skew schedule record. Its timing views are
+characterized with the grade's constraints, at 833.33 ps.
+
+At the ports the grade differs from 1.2 in these figures (1.2 from run 17, 2.0 from run 18):
+
+=========================================== ======================== ========================
+figure                                      1.2 (run 17)             2.0 (run 18)
+=========================================== ======================== ========================
+``clk_dsp`` and ``clk_obs`` period          941.18 ps                833.33 ps
+``pclk`` and ``scan_clk`` period            10 ns                    10 ns
+top root to the latest clk_dsp sink, SS     474.8 ps                 546.5 ps
+latest clk_obs sink, SS                     289.4 ps                 306.6 ps
+lane clock pin to its sinks, in place, SS   164.3 ps                 160.5 ps
+scheduled clock offsets                     none                     3 groups, 458 registers
+power, sign-off workload                    138.15 mW                156.15 mW
+lane power, its own workload                5.97 mW                  6.73 mW
+static IR drop, top                         1.15% VDD, 1.26% VSS     1.30% VDD, 1.14% VSS
+static IR drop, lane                        0.25%                    0.32%
+timing views                                at 941.18 ps             at 833.33 ps
+=========================================== ======================== ========================
+
+The worst drop of the grade is at the loopback SRAMs on the west edge, VDD at
+``u_lb_capture.gen_bank[1]`` and VSS at ``gen_bank[2]``, as in 1.2. Each timing view of
+the grade (the top's and the lane's, both modes, SS, TT and FF) is written from the
+grade's constraints and layout in a session of its own, so a chip must not mix the views
+of the two grades. In run 18 the grade's top and lane LEFs equalled 1.0's byte for byte.
+
+The port delays keep their picoseconds (samples 425 ps, loopback 470 ps, DAC 375 ps, APB and
+shift 5 ns), so each counts from the mean arrival below, which the chip's DAC and
+up-converter clocks must match as for 1.2.
+
+.. include:: ../runs/grade/port_arrivals.rst
 
 Hand-off set
 ------------

@@ -240,3 +240,90 @@ Budgets
 - SLVT at most 32% of cells.
 - Starting utilization of the lane 58%.
 - Cells: lane 9,769, top 26,475 without its lanes and SRAMs, as synthesized at TAPS 6.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+The grade runs ``clk_dsp`` and ``clk_obs`` at 1.2 GHz (833.33 ps) with release 1.2's
+function, latency, outline and pins. Every clk_dsp and clk_obs stage loses 107.8 ps
+against 1.0625 GHz, and the port delays keep their picoseconds, so the block's share of
+each input path shrinks by the same amount (the loopback keeps 833.3 - 470 - 28 = 335 ps).
+Both levels are built anew by the 1.0 stages from the grade's RTL, in folders of their own
+(``make grade``). The grade's constraints are 1.0's with the new periods and a 0.8 ns bound
+on crossings, written by ``scripts/grade_constraints.py``.
+
+The budget below was measured before any RTL change, in this order:
+
+- Release 1.2's layouts re-timed at 833 ps, flat across both levels with their extracted
+  parasitics, and the lane alone under its own port budget (``scripts/grade_budget.tcl``).
+- A trial of each level synthesized, placed and routed at 833 ps by the unchanged stages.
+- Every endpoint group under +20 ps at SS in either gets a planned fix.
+
+The full table of endpoint groups, with the slack of each on the 1.2 layout at 941 and
+833 ps, in the trial and in the grade as built, is ``runs/grade/budget.rst``. In short:
+
+==================================== ============ ============ ===========================================
+class                                1.2 at 941   1.2 at 833   fix
+==================================== ============ ============ ===========================================
+lane product stage and tree          +32.0 ps     -75.9 ps     lane synthesized at 833 ps (S5)
+lane inputs, lane's own budget       +10.9 ps     +10.9 ps     30 ps minimum input in shift, lane ECO
+``smp_valid``, ``smp_data``          +43.0 ps     -64.9 ps     valid registered apart (S3)
+loopback input                       +92.0 ps     -15.8 ps     resynthesis and repair at 833 ps (S2)
+sequencer select, coefficients       +71.0 ps     -36.9 ps     offset on the coefficients
+register read data                   +3.3 ps      -104.6 ps    offset on ``ack_rdata_q``
+multiplier products                  +41.3 ps     -66.5 ps     offset on the products
+engine loops (accumulator, step)     +77.4 ps     -30.5 ps     resynthesis at 833 ps
+address synchronizers, capture row   +33.5 ps     -74.3 ps     resynthesis and repair at 833 ps
+tap-bank SRAM inputs, tap loader     +47.1 ps     -60.7 ps     resynthesis and repair at 833 ps
+DAC capture writes                   +120.8 ps    +12.9 ps     resynthesis and repair at 833 ps
+window and tap bus into the lanes    +125.9 ps    +18.1 ps     none needed
+==================================== ============ ============ ===========================================
+
+Most classes close once the levels are synthesized and repaired for 833 ps, since the 1.2
+netlist was sized for 941 ps. Three classes cross the die between the west block (engine)
+and the east block (tap banks and registers), and missed by up to 62 ps in the trial
+however the stages placed them. Each takes a scheduled offset on its capturing registers,
+whose outgoing paths had the slack to pay for it.
+
+Scheduled offsets
+~~~~~~~~~~~~~~~~~
+
+The clock tree step builds the balanced tree, then ``flow/grade/offsets.tcl`` finds each
+group's clock pins by query and moves every leaf net's share of the group behind a chain
+of buffers, stepping from the fastest buffer to the slowest until the group's mean arrival
+is within 6 ps of its target. Setup and hold are repaired after it, so the hold cost of
+each offset is paid in the same stage and counted in the hold share.
+
+============ ========= ======= ======================= ==================================
+group        registers target  moved at SS (run 18)    path it serves
+============ ========= ======= ======================= ==================================
+coefficients 384       30 ps   +27.2 ps                tap load from the tap banks and the
+                                                       sequencer, across the die
+read data    32        50 ps   +67.5 ps                register read mux from every unit
+products     42        24 ps   +31.9 ps                the multiplier's adding stage
+============ ========= ======= ======================= ==================================
+
+The targets came from the trial's in and out slack of each group (coefficients -22.6 and
++31.6 ps, read data -30.9 and +107.4 ps, products -15.1 and +32.0 ps at SS). The read
+data register sends only into a bounded crossing, so its offset has no setup cost. Every
+offset lies within 120 ps of the balanced arrival, and the latest clk_dsp sink stays under
+595 ps from the root; ``make measure-top`` checks both, and the schedule record gives the
+slack on both sides of each group at SS and FF.
+
+Other grade budgets
+~~~~~~~~~~~~~~~~~~~
+
+- Lane: the 1.0 die, rows, tracks and pins are read from the 1.0 layout, so the top's
+  floorplan and the lane abstract's pins stay. The lane ends on an ECO stage on its
+  routed database (hold again to 8 ps at FF, setup only where it misses).
+- Lane inputs: in shift mode the window and tap buses take the functional mode's 30 ps
+  minimum, since top registers drive them in both modes. Without it every window bit took
+  three hold buffers, about 120 ps of the lane's 200 ps share at SS.
+- IR: 1.30% x 1.2 / 1.0625 = 1.47% at the top's VSS was the starting estimate. The 1.2
+  layout with the grade's SRAM power read 1.28%, with the lanes' power from their
+  Liberty only, so the grid was kept as released. The grade's top reads 1.30% on VDD and
+  1.14% on VSS, worst at the loopback SRAMs of the west block.
+- Hold: 6.06% of the top's standard-cell area and 3.63% of the lane's were hold buffers
+  in 1.0, against 8%. The grade's are 5.95% and 2.14%, offsets and spares included.
+- Spares: release 1.1's groups, kinds and 32 sets go in after the first global placement
+  (573 cells, 66 of them scan flops in the clk_dsp chains).

@@ -3,8 +3,92 @@ Release notes
 
 Each release is named by the commit that ``make signoff`` built and signed off from a clean
 checkout with an empty build folder. Every release builds from the same repository: ``make
-top`` and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1, and
-``make metal`` and ``make handoff`` give 1.2.
+top`` and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1,
+``make metal`` and ``make handoff`` give 1.2, and ``make grade`` and ``make handoff-1200``
+give the 1.2 GHz grade, release 2.0.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is release 1.2 at 1.2 GHz for a 9.6 GS/s DAC: ``clk_dsp`` and ``clk_obs`` run
+at 833.33 ps, and the function, the latency of 9 clk_dsp cycles and the behaviour at every
+port in every cycle are those of release 1.2. It has 1.0's outline and pins at both levels,
+so chip integration can swap its views for 1.2's. Both levels are built anew by the 1.0
+stages from the grade's RTL (``make grade``), and releases 1.0, 1.1 and 1.2 still rebuild to
+run 17's final DEFs and netlists byte for byte.
+
+What differs from 1.2 inside the block:
+
+- RTL: the sample valid is registered in one flop apart from the samples, and the zeroing
+  of an invalid vector moves behind the register (``eco/rtl_1200.patch``, after 1.1's and
+  1.2's patches). ``u_window.in_q`` holds the same values in the same cycles.
+- Clock tree: three register groups take a scheduled offset after the balanced tree (the
+  coefficients, the register read data and the multiplier's products), each within 120 ps of
+  the balanced arrival; the schedule record gives the path and the slack on both sides.
+- Lane: 1.0's die and pins are kept, the window and tap inputs take 30 ps of minimum input
+  delay in shift mode as in the functional mode, and the lane ends on an ECO stage on its
+  routed database.
+- Top: 1.0's 722 pins are kept, and the spare cells of 1.1 (groups, kinds and number of sets)
+  are put in from the start.
+
+The *IQC integration notes* (section "Release 2.0") give what differs at the ports: clocks,
+insertion, power, IR drop and the timing views. The plan's budget for the grade is in the
+*IQC implementation plan*, section "Release 2.0, the 1.2 GHz grade", and the record of its
+runs is ``runs/18_grade.rst``.
+
+Sign-off of 2.0
+~~~~~~~~~~~~~~~
+
+Release 2.0 is not signed off yet. Run 18 (``runs/18_grade.rst``) ran the sign-off command
+whole on each level of the grade in the working checkout, with ``--record``: SIGNOFF PASS
+on ``iqc_lane_1200`` (18k) and SIGNOFF OPEN on ``iqc_top_1200`` (18l). The top's open checks
+are the bench, coverage, mutants and the gate-level bench, all held by the four bench runs
+in ``signoff/pending`` (see below); its other 25 checks passed. Every own check of ``make
+grade-checks`` passed on the same layouts, and wrote the hand-off set. The one ``make
+signoff`` from a clean checkout with an empty build folder that names a release has not
+run.
+
+=============================== ====================== ========================================
+figure                          lane                   top
+=============================== ====================== ========================================
+setup at SS (sign-off)          +13.5 ps               +6.6 ps
+hold at FF (sign-off)           +10.6 ps               +7.8 ps
+flat timing, both levels                               +12.4 ps setup, +8.2 ps hold
+static IR drop                  0.32%                  1.30% VDD, 1.14% VSS
+power                           6.73 mW                156.15 mW
+cells, synthesized              9,848                  27,002 (26,992 logic)
+utilization                     67.6%                  
+hold buffers, cell area         2.14%                  5.95%
+SLVT cells                      5.7%                   18.3%
+clock insertion                 166.6 ps, skew 15.3 ps 546.5 ps to the latest clk_dsp sink,
+                                                       306.6 ps on clk_obs
+scheduled offsets               none                   3 groups, at most 98.8 ps from the
+                                                       balanced arrival
+coverage, lines and branches    100%, 100%             not run (bench runs open)
+mutants, all and control        30 of 30, 20 of 20     not run (bench runs open)
+gate-level bench                pass                   16 of 24 items (the four open runs fail)
+DRC and LVS                     0, clean               0, clean
+=============================== ====================== ========================================
+
+The insertion, hold, SLVT and flat figures are those of ``make grade-checks`` (``make
+measure-lane``, ``measure-top``, ``measure-flat``); the others are the sign-off's. Both LEFs
+passed the drop-in check against 1.0's and equal 1.0's byte for byte, and the top's abstract
+check passed 15 of 15.
+
+Open items of 2.0
+~~~~~~~~~~~~~~~~~
+
+- The locked bench fails four of its twelve runs at the grade's periods, on release 1.2's
+  RTL as on the grade's. ``test=fit +case=fit2`` expects fit done at 30,154 +/- 12
+  clk_dsp cycles after the FIT write, a figure taken at 941 ps, and reads 30,168, since the
+  write's and the interrupt's pclk crossings last more clk_dsp cycles. The three
+  ``test=loopback`` runs restart a capture by APB writes timed in pclk and expect the
+  restart inside the first capture's 128 rows, which at 833 ps last 106.7 ns instead of
+  120.5 ns. Coverage, mutants and the gate-level bench need every run to pass, so they did
+  not run on the top; no bench of the grade's own stands in for them yet.
+- The top's setup at sign-off (+6.6 ps) is 5.8 ps under the flow's timer and flat timing
+  (+12.4 ps) on the same layout.
+- The whole sign-off at one commit from a clean checkout has not run.
 
 Release 1.2
 -----------

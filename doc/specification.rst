@@ -17,6 +17,12 @@ release 1.2. Release 1.1 lacks the clipped-capture flag (section "Clipped captur
 reads revision 1 in ``ID``, and release 1.0 also lacks the output clip flags (section
 "Output clip flags") and reads revision 0.
 
+Release 2.0 is the 1.2 GHz speed grade of release 1.2, for a 9.6 GS/s DAC: ``clk_dsp`` and
+``clk_obs`` run at 1.2 GHz (833.3 ps), and the function, the latency in clk_dsp cycles and
+the behaviour at every port in every cycle are those of release 1.2, with ``ID`` revision
+2. Times that this document gives in cycles of ``clk_dsp`` hold for the grade in its
+cycles, so they are 11% shorter there; those set by ``pclk`` are unchanged.
+
 Parameters
 ----------
 

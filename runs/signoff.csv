@@ -14,6 +14,21 @@ iqc_lane,setup_slack_ns,0.010165
 iqc_lane,synth_cells,9769
 iqc_lane,timed_endpoints,9203
 iqc_lane,wire_length_um,47141.1
+iqc_lane_1200,bench_cycles,124265
+iqc_lane_1200,bench_latency_cycles,9
+iqc_lane_1200,bench_samples_per_cycle,8
+iqc_lane_1200,cell_area_um2,1756.12
+iqc_lane_1200,core_area_um2,2620.33
+iqc_lane_1200,die_area_um2,2860.97
+iqc_lane_1200,excepted_endpoints,0
+iqc_lane_1200,exceptions,1
+iqc_lane_1200,hold_slack_ns,0.010584
+iqc_lane_1200,period_ns,0.83333
+iqc_lane_1200,power_mw,6.73416
+iqc_lane_1200,setup_slack_ns,0.013528
+iqc_lane_1200,synth_cells,9848
+iqc_lane_1200,timed_endpoints,9203
+iqc_lane_1200,wire_length_um,46166.8
 iqc_top,bench_cycles,110435
 iqc_top,bench_latency_cycles,9
 iqc_top,bench_samples_per_cycle,8
@@ -30,6 +45,22 @@ iqc_top,setup_slack_ns,0.04318
 iqc_top,synth_cells,26475
 iqc_top,timed_endpoints,38769
 iqc_top,wire_length_um,570283
+iqc_top_1200,bench_cycles,124265
+iqc_top_1200,bench_latency_cycles,9
+iqc_top_1200,bench_samples_per_cycle,8
+iqc_top_1200,cell_area_um2,6989.14
+iqc_top_1200,core_area_um2,63745.9
+iqc_top_1200,die_area_um2,64959.9
+iqc_top_1200,excepted_endpoints,226
+iqc_top_1200,exceptions,11
+iqc_top_1200,hold_slack_ns,0.007805
+iqc_top_1200,max_delays_ns,0.8
+iqc_top_1200,period_ns,0.83333
+iqc_top_1200,power_mw,156.153
+iqc_top_1200,setup_slack_ns,0.006613
+iqc_top_1200,synth_cells,27002
+iqc_top_1200,timed_endpoints,39062
+iqc_top_1200,wire_length_um,575985
 iqc_top_eco,bench_cycles,110435
 iqc_top_eco,bench_latency_cycles,9
 iqc_top_eco,bench_samples_per_cycle,8

@@ -119,7 +119,7 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - +3.3
      - -104.6
      - -12.6
-     - +24.0
+     - +32.5
      - offset +68 ps on the read data register
    * - flat
      - ``u_lane_*/total_q``
@@ -133,14 +133,14 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - +32.0
      - -75.9
      - > +20
-     - +129.5
+     - +93.2
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_regs.capture_row_q``
      - +33.5
      - -74.3
      - > +20
-     - +27.2
+     - +66.8
      - resynthesis and repair at 833 ps (synchronizer outputs)
    * - flat
      - ``u_lane_*/tree_sum_q``
@@ -154,7 +154,7 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - +41.3
      - -66.5
      - -16.6
-     - +14.1
+     - +60.6
      - offset +32 ps on the products
    * - flat
      - ``u_window.in_q``
@@ -168,91 +168,91 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - +45.5
      - -62.4
      - -3.0
-     - +25.0
+     - +21.0
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_tap_loader.tap_data_q``
      - +47.1
      - -60.7
      - +2.7
-     - +18.2
+     - +37.0
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_engine.u_multiply.ri_high_q``
      - +47.3
      - -60.5
      - -20.5
-     - +24.0
+     - +23.1
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_window.u_gain.ri_low_q``
      - +49.3
      - -58.6
      - -12.1
-     - +28.3
+     - +21.2
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_window.u_gain.ri_high_q``
      - +51.1
      - -56.8
      - +9.4
-     - +26.8
+     - +19.6
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_multiply.rr_high_q``
      - +52.3
      - -55.5
      - +0.5
-     - +17.7
+     - +27.2
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_window.u_gain.rr_low_q``
      - +53.7
      - -54.1
      - +13.1
-     - +23.4
+     - +28.9
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``dac_q``
      - +53.7
      - -54.1
      - > +20
-     - +64.3
+     - +76.4
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_window.u_gain.ir_high_q``
      - +54.2
      - -53.7
      - +0.8
-     - +44.2
+     - +28.3
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_window.u_gain.ii_high_q``
      - +54.4
      - -53.4
      - +13.3
-     - +22.5
+     - +31.3
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_multiply.ii_high_q``
      - +56.0
      - -51.9
      - -8.9
-     - +22.8
+     - +72.5
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_window.u_gain.ii_low_q``
      - +56.1
      - -51.7
      - +7.8
-     - +16.1
+     - +30.1
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_multiply.product_im``
      - +56.5
      - -51.4
      - -17.5
-     - +21.5
+     - +48.5
      - offset +32 ps on the products
    * - flat
      - ``u_lane_*/tree_carry_q``
@@ -266,210 +266,210 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - +59.1
      - -48.7
      - > +20
-     - +36.5
+     - +84.0
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_window.u_gain.rr_high_q``
      - +59.8
      - -48.1
      - +18.1
-     - +26.1
+     - +54.0
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_tap_banks.g_bank.u_sram.u_ram/addr_in``
      - +60.0
      - -47.9
      - +9.4
-     - +36.0
+     - +15.8
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_tap_banks.g_bank.u_sram.u_ram/wd_in``
      - +60.1
      - -47.7
      - -18.7
-     - +22.8
+     - +24.1
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_engine.u_lag_select.metric_q``
      - +62.1
      - -45.8
      - > +20
-     - +22.5
+     - +20.3
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_multiply.ir_high_q``
      - +62.9
      - -44.9
      - -11.5
-     - +21.0
+     - +69.0
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.operand_a_q``
      - +64.3
      - -43.6
      - > +20
-     - +36.1
+     - +49.3
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_window.u_gain.product_im``
      - +65.5
      - -42.4
      - > +20
-     - +29.6
+     - +17.0
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_multiply.rr_low_q``
      - +65.5
      - -42.3
      - -17.0
-     - +31.9
+     - +36.2
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_multiply.ii_low_q``
      - +65.6
      - -42.2
      - +9.1
-     - +14.1
+     - +28.3
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_multiply.ir_low_q``
      - +67.0
      - -40.9
      - -17.1
-     - +25.5
+     - +35.9
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_sequencer.state_q``
      - +69.0
      - -38.9
      - > +20
-     - +92.4
+     - +76.0
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_regs.loop_req_q``
      - +69.3
      - -38.5
      - > +20
-     - +73.4
+     - +27.9
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_gradient_ring.ring_im_q``
      - +70.6
      - -37.3
      - > +20
-     - +59.2
+     - +56.8
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_coefficients.coefficient_re_q``
      - +71.0
      - -36.9
      - -35.3
-     - +56.3
+     - +16.1
      - offset +27 ps on the coefficients
    * - flat
      - ``u_engine.u_sequencer.en_word_q``
      - +71.3
      - -36.5
      - > +20
-     - +110.9
+     - +85.5
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_coefficients.coefficient_im_q``
      - +72.0
      - -35.8
      - -29.7
-     - +51.3
+     - +12.4
      - offset +27 ps on the coefficients
    * - flat
      - ``u_tap_banks.ld_row_q``
      - +72.3
      - -35.6
      - +5.4
-     - +37.1
+     - +29.9
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_gradient_ring.ring_re_q``
      - +75.9
      - -32.0
      - > +20
-     - +43.4
+     - +36.7
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_accumulator.sum_im``
      - +77.4
      - -30.5
      - > +20
-     - +44.9
+     - +54.8
      - resynthesis at 833 ps (engine loop adders)
    * - flat
      - ``u_engine.u_coefficients.step_im_q``
      - +79.7
      - -28.2
      - > +20
-     - +76.6
+     - +75.9
      - resynthesis at 833 ps (engine loop adders)
    * - flat
      - ``u_dac_capture.ap_rvalid_q``
      - +85.2
      - -22.7
      - > +20
-     - +213.4
+     - +165.7
      - resynthesis and repair at 833 ps (DAC capture)
    * - flat
      - ``u_engine.u_coefficients.step_re_q``
      - +85.5
      - -22.3
      - > +20
-     - +52.6
+     - +63.8
      - resynthesis at 833 ps (engine loop adders)
    * - flat
      - ``u_regs.dc_q``
      - +88.1
      - -19.7
      - > +20
-     - +154.1
+     - +158.5
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_lb_capture.u_writer.lb_data_q``
      - +92.0
      - -15.8
      - > +20
-     - +52.4
+     - +58.5
      - S2: registers at the west pins; resynthesis and repair at 833 ps
    * - flat
      - ``u_engine.u_sequencer.error_q``
      - +92.1
      - -15.7
      - > +20
-     - > +300
+     - +252.8
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_regs.mu_shift_q``
      - +93.2
      - -14.6
      - > +20
-     - +173.8
+     - +162.5
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.mu_q``
      - +97.8
      - -10.0
      - > +20
-     - +101.3
+     - +134.4
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_lb_capture.gen_bank.u_bank.u_ram/ren_in``
      - +98.8
      - -9.0
      - > +20
-     - +108.0
+     - +70.5
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_tap_banks.en_read_q``
      - +106.3
      - -1.6
      - > +20
-     - +136.8
+     - +136.9
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_lane_*/product_sum_q``
@@ -483,126 +483,126 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - +107.3
      - -0.5
      - > +20
-     - +167.3
+     - +276.7
      - lane port: 30 ps minimum input in shift mode, hold repaired on the routed lane
    * - flat
      - ``u_engine.u_sequencer.busy_q``
      - +108.1
      - +0.3
      - > +20
-     - +185.4
+     - +196.1
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_lb_capture.invalid_q``
      - +108.4
      - +0.5
      - > +20
-     - +209.6
+     - +231.4
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_multiply.ri_low_q``
      - +108.6
      - +0.8
      - +10.7
-     - +26.5
+     - +47.1
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_regs.state_q``
      - +109.5
      - +1.7
      - > +20
-     - +75.1
+     - +71.7
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_tap_banks.g_bank.u_sram.u_ram/we_in``
      - +110.2
      - +2.4
      - > +20
-     - +57.9
+     - +82.2
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_engine.u_accumulator.sum_re``
      - +111.4
      - +3.6
      - > +20
-     - +34.3
+     - +59.5
      - resynthesis at 833 ps (engine loop adders)
    * - flat
      - ``u_engine.u_sequencer.request_tap_q``
      - +113.3
      - +5.5
      - > +20
-     - +111.1
+     - +193.7
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_tap_loader.raw_q``
      - +114.3
      - +6.4
      - > +20
-     - +85.7
+     - +86.3
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_regs.dac_req_q``
      - +115.4
      - +7.5
      - > +20
-     - +77.5
+     - +26.9
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_tap_banks.bank_read_q``
      - +118.9
      - +11.0
      - > +20
-     - +77.9
+     - +66.7
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_dac_capture.gen_bank.u_bank.u_ram/ce_in``
      - +120.8
      - +12.9
      - > +20
-     - +128.1
+     - +114.1
      - resynthesis and repair at 833 ps (DAC capture)
-   * - flat
-     - ``u_regs.ack_err_q``
-     - +121.8
-     - +14.0
-     - > +20
-     - +111.7
-     - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.gain_q``
      - +121.9
      - +14.0
      - > +20
-     - +112.5
+     - +71.6
+     - resynthesis, placement and repair at 833 ps
+   * - flat
+     - ``u_regs.ack_err_q``
+     - +121.8
+     - +14.0
+     - > +20
+     - +73.7
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_tap_banks.bank_rdata_q``
      - +123.5
      - +15.7
      - > +20
-     - +118.6
+     - +110.6
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_lane_*/win_q``
      - +125.9
      - +18.1
      - > +20
-     - +154.2
+     - +150.8
      - lane port: 30 ps minimum input in shift mode, hold repaired on the routed lane
    * - flat
      - ``clip_event_q``
      - +126.4
      - +18.5
      - > +20
-     - +94.0
+     - +87.0
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_engine.u_sequencer.en_req_q``
      - +126.7
      - +18.8
      - > +20
-     - +165.6
+     - +136.0
      - resynthesis, placement and repair at 833 ps
    * - flat
      - ``u_lane_*/product_carry_q``
@@ -616,77 +616,77 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - +126.8
      - +19.0
      - > +20
-     - +109.9
+     - +100.3
      - lane port: 30 ps minimum input in shift mode, hold repaired on the routed lane
    * - flat
      - ``u_lane_*/tap_we_q``
      - +141.1
      - +33.2
      - > +20
-     - +169.2
+     - +142.3
      - lane port: 30 ps minimum input in shift mode, hold repaired on the routed lane
    * - flat
      - ``u_lb_capture.u_writer.lb_valid_q``
      - +166.0
      - +58.1
      - > +20
-     - +98.1
+     - +105.2
      - S2: registers at the west pins; resynthesis and repair at 833 ps
    * - flat
      - ``u_dac_capture.gen_bank.u_bank.u_ram/addr_in``
      - +190.2
      - +82.4
      - > +20
-     - +150.1
+     - +123.2
      - resynthesis and repair at 833 ps (DAC capture)
    * - flat
      - ``u_tap_loader.ld_word_q``
      - +219.0
      - +111.2
      - > +20
-     - +192.4
+     - +109.8
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_tap_loader.lane_q``
      - +287.2
      - +179.3
      - > +20
-     - > +300
+     - +286.0
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_tap_loader.tap_we_q``
      - +288.2
      - +180.4
      - > +20
-     - +220.6
+     - +256.6
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_tap_loader.ld_req_q``
      - > +300
      - +203.7
      - > +20
-     - +251.1
+     - +253.2
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_lane_*/tap_index_q``
      - > +300
      - +204.0
      - > +20
-     - +244.8
+     - +128.1
      - lane port: 30 ps minimum input in shift mode, hold repaired on the routed lane
    * - flat
      - ``u_lane_*/tap_swap_q``
      - > +300
      - +214.8
      - > +20
-     - +200.3
+     - +138.1
      - lane port: 30 ps minimum input in shift mode, hold repaired on the routed lane
    * - flat
      - ``u_tap_loader.pending_q``
      - > +300
      - +260.7
      - > +20
-     - > +300
+     - +279.6
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_tap_loader.tap_swap_q``
@@ -700,7 +700,7 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - > +300
      - +262.1
      - > +20
-     - > +300
+     - +293.4
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_tap_loader.load_err_q``
@@ -714,7 +714,7 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - > +300
      - +276.6
      - > +20
-     - +201.4
+     - > +300
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
      - ``u_tap_loader.send_q``
@@ -724,9 +724,9 @@ written. The grade is the layout of run 18. A group is shown if it is under +20 
      - > +300
      - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
    * - flat
-     - ``u_dac_capture.gen_bank.u_bank.u_ram/we_in``
+     - ``u_tap_loader.index_q``
      - > +300
      - > +300
      - > +20
-     - +278.7
-     - resynthesis and repair at 833 ps (DAC capture)
+     - +288.7
+     - resynthesis and repair at 833 ps (tap-bank SRAM and loader)
