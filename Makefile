@@ -101,7 +101,7 @@ $(LANE)/7_route.odb: $(LANE)/7_route.sha
 LANE_ROUTED ?= 7_route
 
 $(LANE)/7_2_eco.sha: $(LANE)/7_route.odb FORCE
-	@scripts/stamp.sh $@ $(LANE)/7_route.sha flow/lane/7_2_eco.tcl $(ROUTED) $(COMMON) $(LANE_SDC)
+	@scripts/stamp.sh $@ $(LANE)/7_route.sha flow/lane/7_2_eco.tcl flow/common/eco_cells.tcl $(ROUTED) $(COMMON) $(LANE_SDC)
 
 $(LANE)/7_2_eco.odb: $(LANE)/7_2_eco.sha
 	$(call stage,$(ROUTER_RUN) flow/lane/7_2_eco.tcl,routed ECO,$(LANE)/7_2_eco.log)

@@ -4,11 +4,8 @@ read_spef $::env(RESULTS)/7_route.spef
 source flow/common/hold_cells.tcl
 
 # CELLS BEFORE
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+source flow/common/eco_cells.tcl
+set masters [eco_masters]
 
 # REPAIR ON EXTRACTED WIRES
 # Detailed routing can take a port path off the hold margin that the earlier stages left,
@@ -27,42 +24,10 @@ if {[worst_slack -max] < 0} {
 
 # LEGALIZE
 # Unchanged cells are locked, so only new and resized cells move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $changed] cells new or resized"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+set changed [eco_legalize $masters]
 
 # REROUTE
-# Each net on a changed cell loses its wires, and the router lays them again.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
+eco_unroute $changed
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $::env(RESULTS)/7_2_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(RESULTS)/7_2_eco_antennas.rpt

@@ -3,11 +3,8 @@ source flow/top/session.tcl
 read_spef $::env(RESULTS)/8_final.spef
 
 # CELLS BEFORE
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+source flow/common/eco_cells.tcl
+set masters [eco_masters]
 
 # SETUP REPAIR
 # Sign-off's extraction reads a few ps slower than ours on the same wires, so setup at SS
@@ -27,42 +24,10 @@ source flow/common/port_buffers.tcl
 
 # LEGALIZE
 # Unchanged cells are locked, so only new and resized cells move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $changed] cells new or resized"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+set changed [eco_legalize $masters]
 
 # REROUTE
-# Each net on a changed cell loses its wires, and the router lays them again.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
+eco_unroute $changed
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(RESULTS)/9_eco_route_drc.rpt -verbose 1
 if {[detailed_route_num_drvs] > 0} {

@@ -97,7 +97,8 @@ $(TOP)/8_final.odb $(TOP)/8_final.spef &: $(TOP)/8_final.sha
 	$(call stage,$(ROUTER_RUN) flow/top/8_final.tcl,top fill and extraction,$(TOP)/8_final.log)
 
 $(TOP)/9_eco.sha: $(TOP)/8_final.odb FORCE
-	@scripts/stamp.sh $@ $(TOP)/8_final.sha flow/top/9_eco.tcl flow/common/fill.tcl flow/common/checks.tcl $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
+	@scripts/stamp.sh $@ $(TOP)/8_final.sha flow/top/9_eco.tcl flow/common/eco_cells.tcl flow/common/fill.tcl flow/common/checks.tcl \
+	  $(TOP_ROUTED) $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
 
 $(TOP)/9_eco.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/9_eco.sha
 	$(call stage,$(ROUTER_RUN) flow/top/9_eco.tcl,top timing ECO and final database,$(TOP)/9_eco.log)
