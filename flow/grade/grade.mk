@@ -101,7 +101,7 @@ check-lef-dropin-1200:
 
 check-lef-dropin-fault:
 	@mkdir -p $(GRADE)/fault
-	awk '!done && /RECT/ { $$2 = $$2 + 0.1; done = 1 } { print }' $(LEF_1.0) > $(GRADE)/fault/iqc_top.lef
+	awk '!done && /^ *RECT / { $$2 = $$2 + 0.1; done = 1 } { print }' $(LEF_1.0) > $(GRADE)/fault/iqc_top.lef
 	if python3 scripts/lef_dropin.py $(LEF_1.0) $(GRADE)/fault/iqc_top.lef; then \
 	  echo "check-lef-dropin-fault: the check passed a moved pin shape"; exit 1; fi
 
