@@ -279,7 +279,9 @@ DAC capture writes                   +120.8 ps    +12.9 ps     resynthesis and r
 window and tap bus into the lanes    +125.9 ps    +18.1 ps     none needed
 ==================================== ============ ============ ===========================================
 
-Most classes close once the levels are synthesized and repaired for 833 ps, since the 1.2
+The RTL change and the offsets follow the path reports of the fifth trial
+(``runs/grade/trial5_paths.rpt``). Most classes close once the levels are synthesized and
+repaired for 833 ps, since the 1.2
 netlist was sized for 941 ps. Three classes cross the die between the west block (engine)
 and the east block (tap banks and registers), and missed by up to 62 ps in the trial
 however the stages placed them. Each takes a scheduled offset on its capturing registers,

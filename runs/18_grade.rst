@@ -77,7 +77,9 @@ tap banks and registers (east block):
      - -5.2 ps
      - ``smp_valid`` fans out to the 192 zeroing gates of ``in_q``
 
-Trial 5 also synthesized the top with 40 ps more setup uncertainty than the layout; the
+The worst path of each of these groups in trial 5 is in ``runs/grade/trial5_paths.rpt``;
+the RTL change and the offsets were planned from those reports. Trial 5 also synthesized
+the top with 40 ps more setup uncertainty than the layout; the
 synthesis estimate met, but the layout missed by as much as before, so that margin was
 dropped. The fixes that went in (trial 6, then trial 7):
 
@@ -178,3 +180,9 @@ What was not run
 
 CI passed in a fresh clone of ``adefa32`` with an empty HOME and a bare PATH in 806 s,
 while the top's sign-off ran beside it.
+
+After the sign-offs, the routed ECO steps that the top's timing ECO and the lane's ECO
+stage had as copies became procedures (``flow/common/eco_cells.tcl``). The 1.0 top, 1.1,
+1.2 and both levels of the grade were rebuilt from the changed scripts to the same final
+DEFs and netlists byte for byte; the GDS files were merged again, so the sign-off runs of
+this record judged an earlier merge of the same layouts.
