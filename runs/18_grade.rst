@@ -179,7 +179,8 @@ What was not run
   small changes of its inputs.
 
 CI passed in a fresh clone of ``adefa32`` with an empty HOME and a bare PATH in 806 s,
-while the top's sign-off ran beside it.
+while the top's sign-off ran beside it, and in one of ``6565fb1`` in 747 s on an otherwise
+idle machine.
 
 After the sign-offs, the routed ECO steps that the top's timing ECO and the lane's ECO
 stage had as copies became procedures (``flow/common/eco_cells.tcl``). The 1.0 top, 1.1,
