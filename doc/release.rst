@@ -57,7 +57,7 @@ flat timing, both levels                               +12.4 ps setup, +8.2 ps h
 static IR drop                  0.32%                  1.30% VDD, 1.14% VSS
 power                           6.73 mW                156.15 mW
 cells, synthesized              9,848                  27,002 (26,992 logic)
-utilization                     67.6%                  
+utilization                     67.6%
 hold buffers, cell area         2.14%                  5.95%
 SLVT cells                      5.7%                   18.3%
 clock insertion                 166.6 ps, skew 15.3 ps 546.5 ps to the latest clk_dsp sink,
@@ -84,8 +84,9 @@ Open items of 2.0
   write's and the interrupt's pclk crossings last more clk_dsp cycles. The three
   ``test=loopback`` runs restart a capture by APB writes timed in pclk and expect the
   restart inside the first capture's 128 rows, which at 833 ps last 106.7 ns instead of
-  120.5 ns. Coverage, mutants and the gate-level bench need every run to pass, so they did
-  not run on the top; no bench of the grade's own stands in for them yet.
+  120.5 ns. Coverage and mutants need every run to pass, so they did not run on the top,
+  and no bench of the grade's own stands in for them yet. The gate-level bench passed
+  every other run on both netlists.
 - The top's setup at sign-off (+6.6 ps) is 5.8 ps under the flow's timer and flat timing
   (+12.4 ps) on the same layout.
 - The whole sign-off at one commit from a clean checkout has not run.
