@@ -48,12 +48,6 @@ set region_boxes [dict create \
   south [list $array_left [$core yMin] $array_right $array_bottom]]
 
 # NAMED CELLS
-# TOP_REGISTER_REGIONS may name a file that sets register_regions, pairs of a register
-# name pattern and a block, which win over the unit's block.
-set register_regions {}
-if {[info exists ::env(TOP_REGISTER_REGIONS)] && $::env(TOP_REGISTER_REGIONS) ne ""} {
-  source $::env(TOP_REGISTER_REGIONS)
-}
 set cells {}
 set label [dict create]
 foreach inst [$block getInsts] {
@@ -64,11 +58,6 @@ foreach inst [$block getInsts] {
   lappend cells $inst
   if {[regexp {^([A-Za-z0-9_]+)} [$inst getName] -> unit] && [dict exists $unit_regions $unit]} {
     dict set label $inst [dict get $unit_regions $unit]
-  }
-  foreach {pattern region} $register_regions {
-    if {[string match $pattern [$inst getName]]} {
-      dict set label $inst $region
-    }
   }
 }
 

@@ -26,10 +26,9 @@ $(TOP)/%: SHIFT_SDC := constraints/iqc_top_shift.sdc
 $(TOP)/%: MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 
 # TOP STAGES
-# TOP_REGISTER_REGIONS and TOP_OFFSETS may name the files that flow/top/regions.tcl and
-# flow/top/6_cts.tcl read for register blocks and scheduled clock offsets, TOP_PINS a DEF
-# whose pins the floorplan takes, and TOP_SPARES the spare cells of global placement.
-TOP_REGISTER_REGIONS ?=
+# TOP_OFFSETS may name the file that flow/top/6_cts.tcl reads for scheduled clock offsets,
+# TOP_PINS a DEF whose pins the floorplan takes, and TOP_SPARES the spare cells of global
+# placement.
 TOP_OFFSETS ?=
 TOP_PINS ?=
 TOP_SPARES ?=
@@ -61,10 +60,10 @@ $(TOP)/4_scan.odb: $(TOP)/4_scan.sha
 
 $(TOP)/5_1_global.sha: $(TOP)/4_scan.odb FORCE
 	@scripts/stamp.sh $@ $(TOP)/4_scan.sha flow/top/5_1_global.tcl flow/top/regions.tcl flow/common/scan_stitch.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC) \
-	  $(TOP_REGISTER_REGIONS) $(TOP_SPARES)
+	  $(TOP_SPARES)
 
 $(TOP)/5_1_global.odb: $(TOP)/5_1_global.sha
-	$(call stage,TOP_REGISTER_REGIONS=$(TOP_REGISTER_REGIONS) TOP_SPARES=$(TOP_SPARES) $(ROUTER_RUN) flow/top/5_1_global.tcl,top global placement and chains,$(TOP)/5_1_global.log)
+	$(call stage,TOP_SPARES=$(TOP_SPARES) $(ROUTER_RUN) flow/top/5_1_global.tcl,top global placement and chains,$(TOP)/5_1_global.log)
 
 $(TOP)/5_place.sha: $(TOP)/5_1_global.odb FORCE
 	@scripts/stamp.sh $@ $(TOP)/5_1_global.sha flow/top/5_place.tcl flow/common/checks.tcl flow/common/reports.tcl $(LANE_VIEWS) $(COMMON) $(TOP_SDC)
