@@ -1,5 +1,6 @@
 set flat_scenes {func_ss}
 source scripts/flat_design.tcl
+source scripts/offset_group.tcl
 if {!$::clock_tree_built} {
   puts "FAIL iqc_top clock: a level has no clock tree ($origin)"
   exit 1
@@ -29,8 +30,8 @@ set memory_sinks {}
 set scheduled [dict create]
 foreach pin [all_registers -rise_clock clk_dsp -clock_pins -edge_triggered] {
   set time [arrival $pin]
-  set driver [get_full_name [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
-  if {[regexp {^clk_offset_(.+)_[0-9]+_[0-9]+$} $driver -> group]} {
+  set group [offset_group $pin]
+  if {$group ne ""} {
     dict lappend scheduled $group $time
   } elseif {[regexp {^(u_lane_[0-9]+)/} [get_full_name $pin] -> lane]} {
     dict lappend lane_sinks $lane $time

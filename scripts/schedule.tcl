@@ -252,16 +252,7 @@ foreach {mode clock} {func clk_dsp func clk_obs func pclk shift scan_clk} {
 # Offsets from the balanced arrival, by group. The sinks more than 20 ps off are chosen
 # at SS, and the FF session reads that list back, so that both corners judge the same
 # sinks.
-# A register whose clock comes from a buffer of the scheduled-offset step (named
-# clk_offset_GROUP_*) belongs to that group.
-proc offset_group {pin} {
-  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $drivers] == 1 && [regexp {^clk_offset_(.+)_[0-9]+_[0-9]+$} \
-      [get_full_name [get_cells -of_objects $drivers]] -> group]} {
-    return $group
-  }
-  return ""
-}
+source scripts/offset_group.tcl
 
 set off_limit 20.0
 set groups [dict create]

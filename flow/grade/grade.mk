@@ -148,14 +148,16 @@ grade-run: grade-rtl $(GRADE)/lane_floorplan.def $(GRADE)/top_floorplan.def
 # more, and the flat views are made from that database with the grade's routed lane.
 GRADE_FAULT := $(GRADE)/fault
 
+measure-offset-fault: MEASURE_LEVEL := $(GRADE_TOP)
+measure-offset-fault: LANE := $(GRADE_LANE)
+measure-offset-fault: LANE_FUNC_SDC := constraints/iqc_lane_1200.sdc
 measure-offset-fault: $(GRADE_TOP)/6_cts.odb
 	rm -rf $(GRADE_FAULT)/late_offset $(GRADE_FAULT)/flat_late_offset; mkdir -p $(GRADE_FAULT)
-	DESIGN=iqc_top RESULTS=$(GRADE_TOP) MEASURE_DB=$(GRADE_TOP)/6_cts.odb FAULT=$(GRADE_FAULT)/late_offset \
+	$(MEASURE_TOP) MEASURE_DB=$(GRADE_TOP)/6_cts.odb FAULT=$(GRADE_FAULT)/late_offset \
 	  $(ROUTER_RUN) tests/cases/measure/late_offset.tcl > $(GRADE_FAULT)/late_offset.log 2>&1
-	DESIGN=iqc_lane RESULTS=$(GRADE_LANE) MACROS= FUNC_SDC=constraints/iqc_lane_1200.sdc FLAT=$(GRADE_FAULT)/flat_late_offset \
-	  $(ROUTER_RUN) scripts/flat_parasitics.tcl > $(GRADE_FAULT)/flat_late_offset.log 2>&1
-	DESIGN=iqc_top RESULTS=$(GRADE_TOP) MACROS="fakeram_256x64 fakeram7_128x64 fakeregfile_128x64" \
-	  MEASURE_DB=$$(ls $(GRADE_FAULT)/late_offset/*.odb) FLAT=$(GRADE_FAULT)/flat_late_offset \
+	$(MEASURE_LANE) FLAT=$(GRADE_FAULT)/flat_late_offset $(ROUTER_RUN) scripts/flat_parasitics.tcl \
+	  > $(GRADE_FAULT)/flat_late_offset.log 2>&1
+	$(MEASURE_TOP) MEASURE_DB=$$(ls $(GRADE_FAULT)/late_offset/*.odb) FLAT=$(GRADE_FAULT)/flat_late_offset \
 	  $(ROUTER_RUN) scripts/flat_parasitics.tcl >> $(GRADE_FAULT)/flat_late_offset.log 2>&1
 	if FLAT=$(GRADE_FAULT)/flat_late_offset FLAT_FUNC_SDC=constraints/iqc_top_1200.sdc $(ROUTER_RUN) scripts/clock_top.tcl \
 	  > $(GRADE_FAULT)/clock_top.log 2>&1; then \
