@@ -246,7 +246,8 @@ ci:
 # checks of release 1.0, its hand-off set and the generated records follow, then the
 # sign-off and own checks of the 1.1 ECO and of the 1.2 metal-only ECO, whose checks
 # write the 1.1 and 1.2 hand-off sets, and last the 1.2 GHz grade's two levels and their
-# own checks with its hand-off set. Every step runs even when an earlier one fails.
+# own checks with its hand-off set, and the grade's stand-in run of the bench at release
+# 1.2's periods (grade-standin). Every step runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -265,6 +266,7 @@ signoff: lane top eco metal grade
 	signoff run signoff/iqc_lane_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/iqc_top_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) grade-checks || failed=1; \
+	$(MAKE) grade-standin SIGNOFF_JOBS=$(SIGNOFF_JOBS) || failed=1; \
 	exit $$failed
 
 clean-lane:

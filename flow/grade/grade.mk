@@ -1,5 +1,5 @@
 .PHONY: grade grade-rtl grade-bench grade-constraints grade-lane grade-lane-place grade-top grade-top-place clean-grade \
-        handoff-1200 check-lef-dropin-1200 check-lef-dropin-fault grade-checks grade-early grade-run \
+        handoff-1200 check-lef-dropin-1200 check-lef-dropin-fault grade-checks grade-early grade-run grade-standin \
         grade-budget-table measure-offset-fault
 
 # THE 1.2 GHZ GRADE
@@ -134,6 +134,17 @@ grade-early: grade-rtl $(GRADE)/lane_floorplan.def
 	signoff run signoff/iqc_lane_1200.toml --early $(GRADE_LANE)/5_place.def
 	$(MAKE) top-synth $(GRADE_TOP_VARS)
 	signoff run signoff/iqc_top_1200.toml --early $(GRADE_TOP)/1_synth.v
+
+# STAND-IN AT 941 PS
+# The locked bench misses four runs at the grade's periods, which its figures were not
+# taken at, so coverage, mutants and the gate-level bench of the grade's own
+# configuration stay open. This runs those checks on the grade's RTL and netlists with
+# the bench at release 1.2's periods (signoff/iqc_top_1200_941.toml). It signs nothing
+# off; it shows whether the grade's RTL patch and netlists keep 1.2's function where the
+# bench's calibration holds.
+grade-standin: grade-rtl grade-bench
+	signoff run signoff/iqc_top_1200_941.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants,gatesim \
+	  --out build/signoff/iqc_top_1200_941
 
 # ANY TARGET ON THE GRADE
 # make grade-run RUN=TARGET runs one of the levels' targets with every variable of the
