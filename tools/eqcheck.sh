@@ -26,11 +26,25 @@ done
 for macro in ${MACROS:-}; do
   libs+=("$FLOW_HOME/platforms/asap7/lib/NLDM/$macro.lib")
 done
+# BOX_LIBS are the views of the modules that BLACKBOX names (the hardened lane at the
+# top): the reference keeps those modules as boxes, compared at their pins.
+for lib in ${BOX_LIBS:-}; do
+  libs+=("$(realpath "$lib")")
+done
+ref_args=()
+if [ -n "${BLACKBOX:-}" ]; then
+  for lib in "${libs[@]}"; do
+    ref_args+=(--lib "$lib")
+  done
+  for box in $BLACKBOX; do
+    ref_args+=(--blackbox "$box")
+  done
+fi
 
 # REFERENCE
 # Scan outputs are left out of both sides: the RTL ties them low and the layout drives
 # them from the chains.
-gatesyn ref --threads "${THREADS:-4}" --top "$top" --remove-port scan_out -o "$work/in/ref.v" "$@"
+gatesyn ref --threads "${THREADS:-4}" --top "$top" "${ref_args[@]}" --remove-port scan_out -o "$work/in/ref.v" "$@"
 python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
 import re
 import sys
@@ -43,7 +57,19 @@ PYTHON
 # JOB
 clocks=$(IFS=,; echo "${CLOCKS:-clk_dsp}")
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$(IFS=,; echo "${libs[*]}")|" -e "s|@CLOCKS@|$clocks|" \
-    -e "s|@WALL@|${WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" "$(dirname "$0")/eqcheck.yaml" > "$work/job.yaml"
+    -e "s|@WALL@|${WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" "$(dirname "$0")/${JOB:-eqcheck.yaml}" > "$work/job.yaml"
 
+# EXPECT_DIFFERENT=1 is for a fault case: it passes only when the checker finds the two
+# designs different (its exit 1), and fails on a proof, no answer or a refused job.
 cd "$work"
+if [ "${EXPECT_DIFFERENT:-0}" = 1 ]; then
+  status=0
+  eqcheck --config job.yaml || status=$?
+  if [ "$status" -eq 1 ]; then
+    echo "eqcheck.sh: the designs differ, as the fault case expects"
+    exit 0
+  fi
+  echo "eqcheck.sh: the fault case expects the designs to differ (exit 1), the checker ended with $status" >&2
+  exit 1
+fi
 eqcheck --config job.yaml

@@ -18,6 +18,8 @@ EQUIV := eqcheck
 EQUIV_WALL := 900
 EQUIV_RUN = WALL=$(EQUIV_WALL) THREADS=4 tools/eqcheck.sh
 EQUIV_FILES := tools/eqcheck.sh tools/eqcheck.yaml
+EQUIV_TOP_RUN = JOB=eqcheck_top.yaml WALL=$(EQUIV_WALL) THREADS=4 tools/eqcheck.sh
+EQUIV_TOP_FILES := tools/eqcheck.sh tools/eqcheck_top.yaml
 
 # SIMULATION
 SIM := poppy
