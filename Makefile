@@ -219,7 +219,8 @@ check-floorplan-fault: $(LANE)/5_place.odb
 
 # CONTINUOUS INTEGRATION
 # Every release's bench runs on its own RTL; mutants and coverage run on release 1.2,
-# whose RTL the 1.2 GHz grade shares. CI stops at placement, so the tops are synthesized
+# whose RTL the 1.2 GHz grade shares. The 1.0 top synthesized for the early sign-off is
+# proved equal to its RTL, and the proof's fault case is run. CI stops at placement, so the tops are synthesized
 # on their lanes' placement-stage views.
 ci: export LANE_VIEWS_FROM := place
 ci:
@@ -232,6 +233,8 @@ ci:
 	$(MAKE) lane-equivalence
 	$(MAKE) lane-early
 	$(MAKE) top-early
+	$(MAKE) top-equivalence
+	$(MAKE) equivalence-fault
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) grade-constraints
@@ -256,7 +259,7 @@ signoff: lane top eco metal grade
 	signoff run signoff/iqc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in measure-lane measure-top measure-flat hold-classes xprop lane-scan-flush top-scan-flush \
-	  handoff-1.0 check-top-abstract-1.0 schedule-record; do \
+	  top-equivalence equivalence-fault handoff-1.0 check-top-abstract-1.0 schedule-record; do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
 	signoff run signoff/iqc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \

@@ -1,4 +1,4 @@
-.PHONY: eco eco-rtl eco-bench eco-synth eco-patch eco-route eco-fix eco-final eco-gds eco-picture eco-scan-flush \
+.PHONY: eco-equivalence eco eco-rtl eco-bench eco-synth eco-patch eco-route eco-fix eco-final eco-gds eco-picture eco-scan-flush \
         eco-scan-flush-fault eco-checks eco-handoff eco-frozen clean-eco
 
 # ECO FILES
@@ -87,6 +87,11 @@ $(ECO)/cells.png: $(ECO)/final.def flow/eco/picture.tcl
 
 eco-rtl: $(ECO)/rtl/patched
 eco-bench: $(ECO)/tb/patched
+# EQUIVALENCE
+# The synthesized 1.1 top against its patched RTL, as for 1.0 (flow/top/top.mk).
+$(eval $(call top_equivalence,$(ECO),$(ECO_TOP_RTL)))
+eco-equivalence: $(ECO)/equivalence.pass
+
 eco-synth: $(ECO)/1_synth.v
 eco-patch: $(ECO)/1_patch.odb
 eco-route: $(ECO)/2_route.odb
@@ -139,6 +144,7 @@ eco-checks: $(ECO)/9_eco.odb $(ECO)/final.gds $(ECO)/rtl/patched
 	done; \
 	$(MAKE) xprop XPROP=$(ECO)/xprop XPROP_FILES="$(ECO_XPROP_FILES)" || failed=1; \
 	$(MAKE) eco-scan-flush || failed=1; \
+	$(MAKE) eco-equivalence || failed=1; \
 	$(MAKE) eco-frozen-check || failed=1; \
 	$(MAKE) schedule $(ECO_LEVEL) RECORD=$(ECO)/record SCHEDULE_TOP_DB=$(ECO)/9_eco.odb || failed=1; \
 	$(MAKE) handoff $(ECO_HANDOFF) || failed=1; \

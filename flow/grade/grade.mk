@@ -113,7 +113,7 @@ GRADE_XPROP_FILES = $(sort $(wildcard $(GRADE)/rtl/*.sv)) $(sort $(wildcard sim/
 
 grade-checks: grade-rtl
 	failed=0; \
-	for check in measure-lane measure-top measure-flat hold-classes lane-scan-flush; do \
+	for check in measure-lane measure-top measure-flat hold-classes lane-scan-flush top-equivalence; do \
 	  $(MAKE) $$check $(GRADE_LEVEL) || failed=1; \
 	done; \
 	$(MAKE) top-scan-flush $(GRADE_LEVEL) TOP_SCAN=$(GRADE)/scan || failed=1; \

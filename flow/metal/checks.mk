@@ -51,6 +51,7 @@ metal-checks: $(METAL)/9_eco.odb $(METAL)/final.gds $(METAL)/rtl/patched
 	done; \
 	$(MAKE) xprop XPROP=$(METAL)/xprop XPROP_FILES="$(METAL_XPROP_FILES)" || failed=1; \
 	$(MAKE) metal-scan-flush || failed=1; \
+	$(MAKE) metal-equivalence || failed=1; \
 	$(MAKE) metal-paths || failed=1; \
 	$(MAKE) schedule $(METAL_LEVEL) RECORD=$(METAL)/record SCHEDULE_TOP_DB=$(METAL)/9_eco.odb || failed=1; \
 	$(MAKE) handoff || failed=1; \

@@ -1,4 +1,4 @@
-.PHONY: metal metal-rtl metal-bench metal-synth metal-rewire metal-route metal-final metal-gds metal-picture clean-metal
+.PHONY: metal-equivalence metal metal-rtl metal-bench metal-synth metal-rewire metal-route metal-final metal-gds metal-picture clean-metal
 
 # METAL-ONLY ECO FILES
 # Release 1.2 is a metal-only change of release 1.1: its RTL and bench are copies of the
@@ -40,6 +40,11 @@ $(METAL)/1_synth.sha: $(METAL)/rtl/patched $(LANE_LIB) FORCE
 
 $(METAL)/1_synth.v: $(METAL)/1_synth.sha
 	$(call stage,$(SYNTH_RUN) iqc_top $(METAL) $(SYNTH_THREADS) constraints/iqc_top.sdc $(METAL_TOP_RTL),1.2 synthesis,$(METAL)/1_synth.log)
+
+# EQUIVALENCE
+# The synthesized 1.2 top against its patched RTL, as for 1.0 (flow/top/top.mk).
+$(eval $(call top_equivalence,$(METAL),$(METAL_TOP_RTL)))
+metal-equivalence: $(METAL)/equivalence.pass
 
 metal-rtl: $(METAL)/rtl/patched
 metal-bench: $(METAL)/tb/patched

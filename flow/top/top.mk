@@ -1,4 +1,5 @@
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final top-eco top-gds top-picture clean-top
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final top-eco top-gds top-picture clean-top \
+        top-equivalence equivalence-fault
 
 # TOP FILES
 # The lanes are read as their abstract and timing view, so the top leaves their RTL out
@@ -114,6 +115,36 @@ $(TOP)/place.png: $(TOP)/5_place.odb flow/top/picture.tcl
 $(TOP)/route.png: $(TOP)/final.def flow/top/picture.tcl
 	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set in tools/tools.mk))
 	PICTURE_DEF=$(TOP)/final.def PICTURE=$(abspath $@) PICTURE_WIRES=1 $(PICTURE_RUN) flow/top/picture.tcl > $(TOP)/picture_route.log 2>&1
+
+# TOP EQUIVALENCE
+# The synthesized top against its RTL in functional mode (scan_en and test_mode at 0),
+# after the three resets, with the lanes and SRAMs compared at their pins. The sign-off's
+# rtl check pairs the same two designs but leaves about 211 of their 23,000 compare points
+# (the multiplier's upper products) to random cycles; this is a full proof of them. The
+# sign-off's equiv check takes the synthesized netlist on to the layout.
+# $(call top_equivalence,FOLDER,RTL) gives the rules for the top in FOLDER, whose
+# synthesis wrote FOLDER/1_synth.v and its stages.
+TOP_EQUIV_CLOCKS := clk_dsp,clk_obs,pclk,scan_clk
+define top_equivalence
+$(1)/equivalence.sha: $(1)/1_synth.v FORCE
+	@scripts/stamp.sh $$@ $(1)/1_synth.sha $(2) $(LANE_LIB) $(EQUIV_TOP_FILES)
+
+$(1)/equivalence.pass: $(1)/equivalence.sha
+	$$(call stage,BLACKBOX=iqc_lane BOX_LIBS=$(LANE_LIB) CLOCKS=$$(TOP_EQUIV_CLOCKS) $$(EQUIV_TOP_RUN) iqc_top $(1)/1_synth.v $(1)/stages $(1)/equivalence $(2),equivalence,$(1)/equivalence.log)
+	@touch $$@
+endef
+$(eval $(call top_equivalence,$(TOP),$(TOP_RTL)))
+
+top-equivalence: $(TOP)/equivalence.pass
+
+# The same proof on a copy of the synthesized top whose pready output is inverted
+# (scripts/netlist_fault.py) must find the two designs different.
+$(TOP)/equivalence_fault.log: $(TOP)/1_synth.v FORCE
+	@mkdir -p $(TOP)/equivalence_fault
+	python3 scripts/netlist_fault.py $(TOP)/1_synth.v $(TOP)/equivalence_fault/1_synth.v
+	$(call stage,EXPECT_DIFFERENT=1 BLACKBOX=iqc_lane BOX_LIBS=$(LANE_LIB) CLOCKS=$(TOP_EQUIV_CLOCKS) $(EQUIV_TOP_RUN) iqc_top $(TOP)/equivalence_fault/1_synth.v $(TOP)/stages $(TOP)/equivalence_fault/work $(TOP_RTL),equivalence fault,$(TOP)/equivalence_fault.log)
+
+equivalence-fault: $(TOP)/equivalence_fault.log
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
