@@ -100,7 +100,10 @@ The worst drop of the grade is at the loopback SRAMs on the west edge, VDD at
 ``u_lb_capture.gen_bank[1]`` and VSS at ``gen_bank[2]``, as in 1.2. Each timing view of
 the grade (the top's and the lane's, both modes, SS, TT and FF) is written from the
 grade's constraints and layout in a session of its own, so a chip must not mix the views
-of the two grades. In run 18 the grade's top and lane LEFs equalled 1.0's byte for byte.
+of the two grades. In run 18 the grade's top and lane LEFs equalled 1.0's byte for byte,
+and in run 19, built from a clean checkout of ``1bd071a``, the layouts, LEFs and figures
+were the same. The grade is not signed off: its top's bench checks stay open on the
+locked bench's four runs (*release notes*, section "Open items of 2.0").
 
 The port delays keep their picoseconds (samples 425 ps, loopback 470 ps, DAC 375 ps, APB and
 shift 5 ns), so each counts from the mean arrival below, which the chip's DAC and

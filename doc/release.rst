@@ -39,14 +39,14 @@ runs is ``runs/18_grade.rst``.
 Sign-off of 2.0
 ~~~~~~~~~~~~~~~
 
-Release 2.0 is not signed off yet. Run 18 (``runs/18_grade.rst``) ran the sign-off command
-whole on each level of the grade in the working checkout, with ``--record``: SIGNOFF PASS
-on ``iqc_lane_1200`` (18k) and SIGNOFF OPEN on ``iqc_top_1200`` (18l). The top's open checks
-are the bench, coverage, mutants and the gate-level bench, all held by the four bench runs
-in ``signoff/pending`` (see below); its other 25 checks passed. Every own check of ``make
-grade-checks`` passed on the same layouts, and wrote the hand-off set. The one ``make
-signoff`` from a clean checkout with an empty build folder that names a release has not
-run.
+Release 2.0 is not signed off. ``make signoff`` in a clean checkout of ``1bd071a`` with
+an empty build folder (run 19, ``runs/19_signoff.rst``) built every level and release
+anew, to the final DEFs and netlists of runs 17 and 18, and printed SIGNOFF PASS on
+``iqc_lane_1200`` (19e) and SIGNOFF OPEN on ``iqc_top_1200`` (19f), with SIGNOFF PASS on
+the lane and on releases 1.0, 1.1 and 1.2 (19a to 19d). The top's open checks are the
+bench, coverage, mutants and the gate-level bench, all held by the four bench runs in
+``signoff/pending`` (see below); its other 24 checks passed. Every own check of ``make
+grade-checks`` passed in the same run, and wrote the hand-off set.
 
 =============================== ====================== ========================================
 figure                          lane                   top
@@ -64,16 +64,24 @@ clock insertion                 166.6 ps, skew 15.3 ps 546.5 ps to the latest cl
                                                        306.6 ps on clk_obs
 scheduled offsets               none                   3 groups, at most 98.8 ps from the
                                                        balanced arrival
-coverage, lines and branches    100%, 100%             not run (bench runs open)
-mutants, all and control        30 of 30, 20 of 20     not run (bench runs open)
-gate-level bench                pass                   16 of 24 items (the four open runs fail)
+coverage, lines and branches    100%, 100%             open (bench runs open); 99.2%, 98.7% at
+                                                       941 ps
+mutants, all and control        30 of 30, 20 of 20     open (bench runs open); 28 of 30, 18 of
+                                                       20 at 941 ps
+gate-level bench                pass                   16 of 24 items (the four open runs
+                                                       fail); 24 of 24 at 941 ps
+RTL equal to the netlist                               proved (make top-equivalence)
 DRC and LVS                     0, clean               0, clean
 =============================== ====================== ========================================
 
 The insertion, hold, SLVT and flat figures are those of ``make grade-checks`` (``make
-measure-lane``, ``measure-top``, ``measure-flat``); the others are the sign-off's. Both LEFs
-passed the drop-in check against 1.0's and equal 1.0's byte for byte, and the top's abstract
-check passed 15 of 15.
+measure-lane``, ``measure-top``, ``measure-flat``); the others are the sign-off's. The
+figures at 941 ps come from ``make grade-standin`` (run 19g), which runs the locked bench,
+coverage, mutants and the gate-level bench on the grade's RTL and netlists at release
+1.2's periods, where the bench's fit time and restart window were taken; it signs
+nothing off. The equivalence proof of the synthesized top against its RTL ran after run
+19, on its layouts. Both LEFs passed the drop-in check against 1.0's and equal 1.0's
+byte for byte, and the top's abstract check passed 15 of 15.
 
 Open items of 2.0
 ~~~~~~~~~~~~~~~~~
@@ -84,12 +92,18 @@ Open items of 2.0
   write's and the interrupt's pclk crossings last more clk_dsp cycles. The three
   ``test=loopback`` runs restart a capture by APB writes timed in pclk and expect the
   restart inside the first capture's 128 rows, which at 833 ps last 106.7 ns instead of
-  120.5 ns. Coverage and mutants need every run to pass, so they did not run on the top,
-  and no bench of the grade's own stands in for them yet. The gate-level bench passed
-  every other run on both netlists.
+  120.5 ns. Coverage and mutants need every run to pass, so they stop on the top. The
+  gate-level bench passed every other run on both netlists. At 941 ps the same bench
+  passes all twelve runs on the grade's RTL and netlists (run 19g); that shows the
+  function but is not the grade's sign-off, and no bench of the grade's own times the
+  four cases at 833 ps.
+- The mutant survivors 7, 8, 96 and 103 of every release survive on the grade's RTL too
+  (run 19g); the bench notes give why no port shows them.
 - The top's setup at sign-off (+6.6 ps) is 5.8 ps under the flow's timer and flat timing
   (+12.4 ps) on the same layout.
-- The whole sign-off at one commit from a clean checkout has not run.
+- The sign-off's rtl check of every top leaves about 211 of 23,000 compare points to
+  random cycles; the project's own proof (``make top-equivalence``) covers them, but it
+  ran after run 19, at ``dd55b08``, not within that run.
 
 Release 1.2
 -----------

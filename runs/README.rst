@@ -64,7 +64,14 @@ run level stage reached            setup    TNS      hold     overflow DRC area 
 18i top   2.0 trial 9, flow timer  +24.9 ps 0        +7.6 ps                 7,225    ``18_grade.rst``
 18j top   2.0 trial 10, flow timer +12.4 ps 0        +8.2 ps                 7,200    ``18_grade.rst``
 18k lane  2.0 whole sign-off, PASS +13.5 ps 0        +10.6 ps 0        0   1,756    ``18_grade.rst``
-18l top   2.0 whole sign-off, OPEN +6.6 ps  0        +7.8 ps   0        0   6,989    ``18_grade.rst``
+18l top   2.0 whole sign-off, OPEN +6.6 ps  0        +7.8 ps  0        0   6,989    ``18_grade.rst``
+19a lane  whole sign-off, PASS     +10.2 ps 0        +7.5 ps  0        0   1,774    ``19_signoff.rst``
+19b top   1.0 sign-off, PASS       +43.2 ps 0        +8.0 ps  0        0   6,801    ``19_signoff.rst``
+19c top   1.1 ECO, sign-off PASS   +10.5 ps 0        +8.0 ps  0        0   6,996    ``19_signoff.rst``
+19d top   1.2 metal, sign-off PASS +18.7 ps 0        +8.0 ps  0        0   6,996    ``19_signoff.rst``
+19e lane  2.0 whole sign-off, PASS +13.5 ps 0        +10.6 ps 0        0   1,756    ``19_signoff.rst``
+19f top   2.0 whole sign-off, OPEN +6.6 ps  0        +7.8 ps  0        0   6,989    ``19_signoff.rst``
+19g top   2.0 bench at 941 ps                                                       ``19_signoff.rst``
 === ===== ======================== ======== ======== ======== ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane and the top placed and routed
