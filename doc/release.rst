@@ -96,7 +96,9 @@ Open items of 2.0
   gate-level bench passed every other run on both netlists. At 941 ps the same bench
   passes all twelve runs on the grade's RTL and netlists (run 19g); that shows the
   function but is not the grade's sign-off, and no bench of the grade's own times the
-  four cases at 833 ps.
+  four cases at 833 ps. The locked bench passes on the grade's RTL from 860 ps
+  (1.163 GHz); the fit time holds from 845 ps and the restart window from 860 ps
+  (run 19h).
 - The mutant survivors 7, 8, 96 and 103 of every release survive on the grade's RTL too
   (run 19g); the bench notes give why no port shows them.
 - The top's setup at sign-off (+6.6 ps) is 5.8 ps under the flow's timer and flat timing

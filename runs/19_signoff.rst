@@ -1,4 +1,4 @@
-Runs 19a to 19g: every release and the 1.2 GHz grade signed off at one commit
+Runs 19a to 19h: every release and the 1.2 GHz grade signed off at one commit
 ==============================================================================
 
 This run is the whole ``make signoff`` of the repository at one commit, with the 1.2 GHz
@@ -129,6 +129,30 @@ sign-off of the grade: it judges nothing at 833 ps, and the grade's own configur
 stays open on these checks. The same run in the working checkout before the clean run
 gave the same figures.
 
+The period at which the bench closes (19h)
+------------------------------------------
+
+To find the period from which the locked bench passes on the grade, its bench check
+alone (``signoff run ... --only bench``) ran in the working checkout on the grade's RTL
+with clk_dsp and clk_obs at 845, 850, 855, 860 and 900 ps, the detuned loopback runs 4 ps
+either side as at 833 ps. The configurations were scratch copies of the grade's with only
+the periods and ``+obs_ps`` changed, and are not kept.
+
+========== ================== =====================================================
+period     fit2, irq cycles   loopback restart runs
+========== ================== =====================================================
+833 ps     30,168 (fails)     all three fail, vector on row 129
+845 ps     30,166 (passes)    all three fail, vector on row 128
+850 ps     30,165             all three fail, vector on row 128
+855 ps     30,163             all three fail, vector on row 128
+860 ps     30,163             all pass; 18 of 18 items
+900 ps     30,155             all pass; 18 of 18 items
+========== ================== =====================================================
+
+The fit2 window (30,154 +/- 12) holds from 845 ps, and the loopback restart window from
+860 ps (1.163 GHz), so the locked bench would pass at 860 ps; at 833 ps the grade misses it
+by these two calibrations alone, not by any port behaviour that the bench judges.
+
 Top equivalence, added after the run
 ------------------------------------
 
@@ -154,5 +178,7 @@ What was not run
 ----------------
 
 - A second whole sign-off at ``dd55b08``.
+- The bench at periods between 855 and 860 ps, and the gate-level bench, coverage and
+  mutants at any period other than 833 and 941 ps.
 - The grade's bench, coverage, mutants and gate-level bench at 833 ps on the four pending
   runs, which the locked bench's 941 ps figures stop.

@@ -72,6 +72,7 @@ run level stage reached            setup    TNS      hold     overflow DRC area 
 19e lane  2.0 whole sign-off, PASS +13.5 ps 0        +10.6 ps 0        0   1,756    ``19_signoff.rst``
 19f top   2.0 whole sign-off, OPEN +6.6 ps  0        +7.8 ps  0        0   6,989    ``19_signoff.rst``
 19g top   2.0 bench at 941 ps                                                       ``19_signoff.rst``
+19h top   2.0 bench, 845 to 900 ps                                                  ``19_signoff.rst``
 === ===== ======================== ======== ======== ======== ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane and the top placed and routed
