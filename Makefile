@@ -219,9 +219,9 @@ check-floorplan-fault: $(LANE)/5_place.odb
 
 # CONTINUOUS INTEGRATION
 # Every release's bench runs on its own RTL; mutants and coverage run on release 1.2,
-# whose RTL the 1.2 GHz grade shares. The 1.0 top synthesized for the early sign-off is
-# proved equal to its RTL, and the proof's fault case is run. CI stops at placement, so the tops are synthesized
-# on their lanes' placement-stage views.
+# whose RTL the 1.2 GHz grade shares. CI stops at placement, so the tops are synthesized
+# on their lanes' placement-stage views. The 1.0 top synthesized for the early sign-off
+# is proved equal to its RTL, and the proof's fault case is run.
 ci: export LANE_VIEWS_FROM := place
 ci:
 	signoff run signoff/iqc_top.toml -j 8 --only lock,design,bench

@@ -87,6 +87,7 @@ $(ECO)/cells.png: $(ECO)/final.def flow/eco/picture.tcl
 
 eco-rtl: $(ECO)/rtl/patched
 eco-bench: $(ECO)/tb/patched
+
 # EQUIVALENCE
 # The synthesized 1.1 top against its patched RTL, as for 1.0 (flow/top/top.mk).
 $(eval $(call top_equivalence,$(ECO),$(ECO_TOP_RTL)))
