@@ -174,6 +174,14 @@ check therefore takes the synthesized netlist, as the sign-off's ``rtl`` check d
 These targets are in ``make signoff`` and CI from ``dd55b08`` on; the whole sign-off was
 not run again for them, since no layout or sign-off input changed.
 
+CI
+--
+
+``.ci/run`` passed in a fresh clone of ``dd55b08`` with an empty HOME and a bare PATH in
+971 s, with bench runs of this record beside it, and in one of ``33a2618`` in 883 s on an
+otherwise idle machine (exit 0 both times); before the top's equivalence proof and its
+fault case were added it had taken 779 s (``f0b4891``, run 18).
+
 What was not run
 ----------------
 
