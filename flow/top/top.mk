@@ -125,12 +125,13 @@ $(TOP)/route.png: $(TOP)/final.def flow/top/picture.tcl
 # $(call top_equivalence,FOLDER,RTL) gives the rules for the top in FOLDER, whose
 # synthesis wrote FOLDER/1_synth.v and its stages.
 TOP_EQUIV_CLOCKS := clk_dsp,clk_obs,pclk,scan_clk
+TOP_EQUIV = BLACKBOX=iqc_lane BOX_LIBS=$(LANE_LIB) CLOCKS=$(TOP_EQUIV_CLOCKS) $(EQUIV_TOP_RUN) iqc_top
 define top_equivalence
 $(1)/equivalence.sha: $(1)/1_synth.v FORCE
 	@scripts/stamp.sh $$@ $(1)/1_synth.sha $(2) $(LANE_LIB) $(EQUIV_TOP_FILES)
 
 $(1)/equivalence.pass: $(1)/equivalence.sha
-	$$(call stage,BLACKBOX=iqc_lane BOX_LIBS=$(LANE_LIB) CLOCKS=$$(TOP_EQUIV_CLOCKS) $$(EQUIV_TOP_RUN) iqc_top $(1)/1_synth.v $(1)/stages $(1)/equivalence $(2),equivalence,$(1)/equivalence.log)
+	$$(call stage,$$(TOP_EQUIV) $(1)/1_synth.v $(1)/stages $(1)/equivalence $(2),equivalence,$(1)/equivalence.log)
 	@touch $$@
 endef
 $(eval $(call top_equivalence,$(TOP),$(TOP_RTL)))
@@ -142,7 +143,7 @@ top-equivalence: $(TOP)/equivalence.pass
 $(TOP)/equivalence_fault.log: $(TOP)/1_synth.v FORCE
 	@mkdir -p $(TOP)/equivalence_fault
 	python3 scripts/netlist_fault.py $(TOP)/1_synth.v $(TOP)/equivalence_fault/1_synth.v
-	$(call stage,EXPECT_DIFFERENT=1 BLACKBOX=iqc_lane BOX_LIBS=$(LANE_LIB) CLOCKS=$(TOP_EQUIV_CLOCKS) $(EQUIV_TOP_RUN) iqc_top $(TOP)/equivalence_fault/1_synth.v $(TOP)/stages $(TOP)/equivalence_fault/work $(TOP_RTL),equivalence fault,$(TOP)/equivalence_fault.log)
+	$(call stage,EXPECT_DIFFERENT=1 $(TOP_EQUIV) $(TOP)/equivalence_fault/1_synth.v $(TOP)/stages $(TOP)/equivalence_fault/work $(TOP_RTL),equivalence fault,$(TOP)/equivalence_fault.log)
 
 equivalence-fault: $(TOP)/equivalence_fault.log
 
