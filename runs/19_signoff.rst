@@ -179,7 +179,8 @@ CI
 
 ``.ci/run`` passed in a fresh clone of ``dd55b08`` with an empty HOME and a bare PATH in
 971 s, with bench runs of this record beside it, and in one of ``33a2618`` in 883 s on an
-otherwise idle machine (exit 0 both times); before the top's equivalence proof and its
+otherwise idle machine, and in one of ``8dfb21c`` (after the proof's rules were made to
+share one variable) in 830 s on an otherwise idle machine (exit 0 each time); before the top's equivalence proof and its
 fault case were added it had taken 779 s (``f0b4891``, run 18).
 
 What was not run
