@@ -221,7 +221,9 @@ check-floorplan-fault: $(LANE)/5_place.odb
 # Every release's bench runs on its own RTL; mutants and coverage run on release 1.2,
 # whose RTL the 1.2 GHz grade shares. CI stops at placement, so the tops are synthesized
 # on their lanes' placement-stage views. The 1.0 top synthesized for the early sign-off
-# is proved equal to its RTL, and the proof's fault case is run.
+# is proved equal to its RTL, and the proof's fault case is run. The grade's RTL gives
+# release 1.2's port trace in every run of the grade's bench list (grade-trace), and that
+# check's fault case is run.
 ci: export LANE_VIEWS_FROM := place
 ci:
 	signoff run signoff/iqc_top.toml -j 8 --only lock,design,bench
@@ -239,6 +241,7 @@ ci:
 	$(MAKE) check-floorplan-fault
 	$(MAKE) grade-constraints
 	$(MAKE) grade-rtl grade-bench
+	$(MAKE) grade-trace grade-trace-fault
 	signoff run signoff/iqc_top_1200.toml -j 8 --only lock,design,bench --out build/signoff/iqc_top_1200_ci
 	signoff run signoff/iqc_lane_1200.toml -j 8 --only lock,design --out build/signoff/iqc_lane_1200_ci
 	$(MAKE) grade-early

@@ -1,6 +1,6 @@
 .PHONY: grade grade-rtl grade-bench grade-constraints grade-lane grade-lane-place grade-top grade-top-place clean-grade \
         handoff-1200 check-lef-dropin-1200 check-lef-dropin-fault grade-checks grade-early grade-run grade-standin \
-        grade-budget-table measure-offset-fault
+        grade-budget-table measure-offset-fault grade-trace grade-trace-fault
 
 # THE 1.2 GHZ GRADE
 # Release 2.0 implements both levels anew at 833.33 ps with release 1.2's function: its
@@ -124,6 +124,8 @@ grade-checks: grade-rtl
 	$(MAKE) handoff-1200 || failed=1; \
 	$(MAKE) check-top-abstract $(GRADE_TOP_VARS) $(GRADE_HANDOFF) || failed=1; \
 	$(MAKE) check-lef-dropin-1200 || failed=1; \
+	$(MAKE) grade-trace || failed=1; \
+	$(MAKE) grade-trace-fault || failed=1; \
 	exit $$failed
 
 # EARLY SIGN-OFF
@@ -145,6 +147,51 @@ grade-early: grade-rtl $(GRADE)/lane_floorplan.def
 grade-standin: grade-rtl grade-bench
 	signoff run signoff/iqc_top_1200_941.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants,gatesim \
 	  --out build/signoff/iqc_top_1200_941
+
+# PORT TRACE AGAINST RELEASE 1.2
+# The grade keeps release 1.2's cycle behaviour at every port. Each bench run of the
+# grade's design file, at the grade's periods as the sign-off runs it, runs on release
+# 1.2's RTL and on the grade's, with the same bench and memory models and with
+# tests/trace/iqc_port_trace.sv beside them, which writes the functional outputs cycle by
+# cycle. The two traces of every run must be the same, and so must the bench's verdicts
+# (scripts/port_trace.py). Whether the bench passes is the sign-off's to judge, not this
+# check's. The bad input (grade-trace-fault) is a copy of the grade's RTL whose interrupt
+# synchronizer has three stages, so that irq rises one pclk cycle late; the bench's apb
+# run passes it, and the check must find that run's trace different.
+GRADE_TRACE := $(GRADE)/trace
+GRADE_TRACE_DESIGN := designs/iqc_top_1200.json
+
+# $(call port_trace_runs,FOLDER,RTL FOLDER,RUNS FILE) runs each line of the runs file on
+# the RTL in the folder and keeps each run's log, exit status and trace in FOLDER.
+define port_trace_runs
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' $(2)/*.sv sim/*.sv $(GRADE)/tb/*.sv tests/trace/iqc_port_trace.sv > $(1)/files.f
+	while read -r run args; do \
+	  status=0; \
+	  $(call SIM_RUN,iqc_tb iqc_port_trace,$(1)/files.f) $$args +trace=$(1)/$$run.trace < /dev/null \
+	    > $(1)/$$run.log 2>&1 || status=$$?; \
+	  echo $$status > $(1)/$$run.status; \
+	done < $(3)
+endef
+
+grade-trace: grade-rtl grade-bench metal-rtl
+	@mkdir -p $(GRADE_TRACE)
+	python3 scripts/port_trace.py runs $(GRADE_TRACE_DESIGN) > $(GRADE_TRACE)/runs.txt
+	$(call port_trace_runs,$(GRADE_TRACE)/1.2,$(METAL)/rtl,$(GRADE_TRACE)/runs.txt)
+	$(call port_trace_runs,$(GRADE_TRACE)/2.0,$(GRADE)/rtl,$(GRADE_TRACE)/runs.txt)
+	status=0; python3 scripts/port_trace.py compare $(GRADE_TRACE)/1.2 $(GRADE_TRACE)/2.0 $(GRADE_TRACE)/runs.txt \
+	  > $(GRADE_TRACE)/compare.txt || status=$$?; cat $(GRADE_TRACE)/compare.txt; exit $$status
+
+grade-trace-fault: grade-rtl grade-bench metal-rtl
+	rm -rf $(GRADE_TRACE)/fault && mkdir -p $(GRADE_TRACE)/fault/rtl
+	python3 scripts/port_trace.py runs $(GRADE_TRACE_DESIGN) | grep -E '^[0-9]+ \+test=apb ' > $(GRADE_TRACE)/fault/runs.txt
+	cp $(GRADE)/rtl/*.sv $(GRADE_TRACE)/fault/rtl/
+	sed -i 's/^  iqc_sync u_irq_sync (/  iqc_sync #(.STAGES (3)) u_irq_sync (/' $(GRADE_TRACE)/fault/rtl/iqc_top.sv
+	grep -q 'STAGES (3)) u_irq_sync' $(GRADE_TRACE)/fault/rtl/iqc_top.sv
+	$(call port_trace_runs,$(GRADE_TRACE)/fault/1.2,$(METAL)/rtl,$(GRADE_TRACE)/fault/runs.txt)
+	$(call port_trace_runs,$(GRADE_TRACE)/fault/late_irq,$(GRADE_TRACE)/fault/rtl,$(GRADE_TRACE)/fault/runs.txt)
+	python3 scripts/port_trace.py compare $(GRADE_TRACE)/fault/1.2 $(GRADE_TRACE)/fault/late_irq \
+	  $(GRADE_TRACE)/fault/runs.txt --expect-different
 
 # ANY TARGET ON THE GRADE
 # make grade-run RUN=TARGET runs one of the levels' targets with every variable of the
