@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+set -euo pipefail
+top=$1
+work=$2
+golden_list=$3
+candidate_list=$4
+
+# The checker refuses paths through links and inputs in its own folder: it runs in the
+# real folder, with its inputs one folder below.
+work=$(realpath -m "$work")
+case "$work" in
+  "$(realpath build)"/*) ;;
+  *) echo "eqcheck_mutant.sh: the work folder $work must lie in build/" >&2; exit 2 ;;
+esac
+mapfile -t golden < <(grep -v '^\s*$' "$golden_list")
+mapfile -t candidate < <(grep -v '^\s*$' "$candidate_list")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+libs=()
+for vt in RVT LVT SLVT; do
+  for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*; do
+    libs+=("$lib")
+  done
+done
+for macro in ${MACROS:-}; do
+  libs+=("$FLOW_HOME/platforms/asap7/lib/NLDM/$macro.lib")
+done
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+
+# REFERENCE AND MUTANT NETLIST
+# The checker reads no RTL as the candidate (an instance with parameters is refused), so
+# the mutated copy is synthesized, with its registers kept and of the same polarity.
+gatesyn ref --threads "${THREADS:-4}" --top "$top" "${lib_args[@]}" --findings "$work/in/ref.findings" \
+  -o "$work/in/ref.v" "${golden[@]}"
+gatesyn --top "$top" "${lib_args[@]}" --threads "${THREADS:-4}" --same-polarity --registers keep \
+  --stages "$work/in/stages" -o "$work/in/net.v" "${candidate[@]}"
+
+# JOB
+sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$(IFS=,; echo "${libs[*]}")|" -e "s|@CLOCK@|${CLOCK:-clk}|" \
+    -e "s|@RESET@|${RESET:-rst_n}|" -e "s|@WALL@|${WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" \
+    "$(dirname "$0")/eqcheck_mutant.yaml" > "$work/job.yaml"
+
+# EXPECT_DIFFERENT=1 passes only when the checker finds the designs different (its exit
+# 1), and fails on a proof, no answer or a refused job.
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+if [ "${EXPECT_DIFFERENT:-0}" = 1 ]; then
+  if [ "$status" -eq 1 ]; then
+    echo "eqcheck_mutant.sh: $top: the designs differ, as the fault case expects"
+    exit 0
+  fi
+  echo "eqcheck_mutant.sh: $top: the fault case expects the designs to differ (exit 1), the checker ended with $status" >&2
+  exit 1
+fi
+if [ "$status" -ne 0 ]; then
+  echo "eqcheck_mutant.sh: $top: no proof, the checker ended with $status" >&2
+fi
+exit "$status"
