@@ -223,7 +223,9 @@ check-floorplan-fault: $(LANE)/5_place.odb
 # on their lanes' placement-stage views. The 1.0 top synthesized for the early sign-off
 # is proved equal to its RTL, and the proof's fault case is run. The grade's RTL gives
 # release 1.2's port trace in every run of the grade's bench list (grade-trace), and that
-# check's fault case is run.
+# check's fault case is run. The four mutant survivors are proved equivalent at their
+# scopes (mutant-proofs), with three of the four fault cases; the capture scope's fault
+# case takes six minutes and runs in the sign-off only.
 ci: export LANE_VIEWS_FROM := place
 ci:
 	signoff run signoff/iqc_top.toml -j 8 --only lock,design,bench
@@ -242,6 +244,8 @@ ci:
 	$(MAKE) grade-constraints
 	$(MAKE) grade-rtl grade-bench
 	$(MAKE) grade-trace grade-trace-fault
+	$(MAKE) mutant-proofs
+	$(MAKE) mutant-8-fault mutant-96-fault mutant-7-fault
 	signoff run signoff/iqc_top_1200.toml -j 8 --only lock,design,bench --out build/signoff/iqc_top_1200_ci
 	signoff run signoff/iqc_lane_1200.toml -j 8 --only lock,design --out build/signoff/iqc_lane_1200_ci
 	$(MAKE) grade-early
@@ -252,8 +256,9 @@ ci:
 # checks of release 1.0, its hand-off set and the generated records follow, then the
 # sign-off and own checks of the 1.1 ECO and of the 1.2 metal-only ECO, whose checks
 # write the 1.1 and 1.2 hand-off sets, and last the 1.2 GHz grade's two levels and their
-# own checks with its hand-off set, and the grade's stand-in run of the bench at release
-# 1.2's periods (grade-standin). Every step runs even when an earlier one fails.
+# own checks with its hand-off set, the grade's stand-in run of the bench at release
+# 1.2's periods (grade-standin), and the proofs that the mutant survivors are equivalent
+# (mutant-proofs) with their fault cases. Every step runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -273,6 +278,8 @@ signoff: lane top eco metal grade
 	signoff run signoff/iqc_top_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) grade-checks || failed=1; \
 	$(MAKE) grade-standin SIGNOFF_JOBS=$(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) mutant-proofs || failed=1; \
+	$(MAKE) mutant-proofs-fault || failed=1; \
 	exit $$failed
 
 clean-lane:
@@ -288,3 +295,4 @@ FORCE:
 -include flow/metal/metal.mk
 -include flow/handoff.mk
 -include flow/grade/grade.mk
+-include tests/mutants/mutants.mk

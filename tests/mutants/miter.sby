@@ -1,0 +1,14 @@
+[options]
+mode prove
+timeout @TIMEOUT@
+depth @DEPTH@
+
+[engines]
+@ENGINE@
+
+[script]
+read_json paired.json
+prep -top @TOP@
+
+[files]
+paired.json
