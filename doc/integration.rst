@@ -101,8 +101,8 @@ The worst drop of the grade is at the loopback SRAMs on the west edge, VDD at
 the grade (the top's and the lane's, both modes, SS, TT and FF) is written from the
 grade's constraints and layout in a session of its own, so a chip must not mix the views
 of the two grades. In run 18 the grade's top and lane LEFs equalled 1.0's byte for byte,
-and in run 19, built from a clean checkout of ``1bd071a``, the layouts, LEFs and figures
-were the same. The grade is not signed off: its top's bench checks stay open on the
+and in runs 19 and 20b, built from clean checkouts of ``1bd071a`` and ``02db384``, the
+layouts, LEFs and figures were the same. The grade is not signed off: its top's bench checks stay open on the
 locked bench's four runs (*release notes*, section "Open items of 2.0").
 
 The port delays keep their picoseconds (samples 425 ps, loopback 470 ps, DAC 375 ps, APB and

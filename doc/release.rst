@@ -39,11 +39,11 @@ runs is ``runs/18_grade.rst``.
 Sign-off of 2.0
 ~~~~~~~~~~~~~~~
 
-Release 2.0 is not signed off. ``make signoff`` in a clean checkout of ``1bd071a`` with
-an empty build folder (run 19, ``runs/19_signoff.rst``) built every level and release
-anew, to the final DEFs and netlists of runs 17 and 18, and printed SIGNOFF PASS on
-``iqc_lane_1200`` (19e) and SIGNOFF OPEN on ``iqc_top_1200`` (19f), with SIGNOFF PASS on
-the lane and on releases 1.0, 1.1 and 1.2 (19a to 19d). The top's open checks are the
+Release 2.0 is not signed off. ``make signoff`` in a clean checkout of ``02db384`` with
+an empty build folder (run 20b, ``runs/20_signoff.rst``, and run 19 at ``1bd071a`` before
+it) built every level and release anew, to the final DEFs and netlists of runs 17 and 18,
+and printed SIGNOFF PASS on ``iqc_lane_1200`` and SIGNOFF OPEN on ``iqc_top_1200``, with
+SIGNOFF PASS on the lane and on releases 1.0, 1.1 and 1.2. The top's open checks are the
 bench, coverage, mutants and the gate-level bench, all held by the four bench runs in
 ``signoff/pending`` (see below); its other 24 checks passed. Every own check of ``make
 grade-checks`` passed in the same run, and wrote the hand-off set.
@@ -76,11 +76,11 @@ DRC and LVS                     0, clean               0, clean
 
 The insertion, hold, SLVT and flat figures are those of ``make grade-checks`` (``make
 measure-lane``, ``measure-top``, ``measure-flat``); the others are the sign-off's. The
-figures at 941 ps come from ``make grade-standin`` (run 19g), which runs the locked bench,
-coverage, mutants and the gate-level bench on the grade's RTL and netlists at release
-1.2's periods, where the bench's fit time and restart window were taken; it signs
-nothing off. The equivalence proof of the synthesized top against its RTL ran after run
-19, on its layouts. Both LEFs passed the drop-in check against 1.0's and equal 1.0's
+figures at 941 ps come from ``make grade-standin`` (run 19g, and the same in run 20b),
+which runs the locked bench, coverage, mutants and the gate-level bench on the grade's
+RTL and netlists at release 1.2's periods, where the bench's fit time and restart window
+were taken; it signs nothing off. The equivalence proof of the synthesized top against
+its RTL ran within run 20b. Both LEFs passed the drop-in check against 1.0's and equal 1.0's
 byte for byte, and the top's abstract check passed 15 of 15.
 
 Open items of 2.0
@@ -96,16 +96,21 @@ Open items of 2.0
   gate-level bench passed every other run on both netlists. At 941 ps the same bench
   passes all twelve runs on the grade's RTL and netlists (run 19g); that shows the
   function but is not the grade's sign-off, and no bench of the grade's own times the
-  four cases at 833 ps. The locked bench passes on the grade's RTL from 860 ps
-  (1.163 GHz); the fit time holds from 845 ps and the restart window from 860 ps
-  (run 19h).
+  four cases at 833 ps. At 833 ps the grade's RTL gives release 1.2's port values, cycle
+  by cycle, in all twelve runs, the four failing ones included (run 20a, ``make
+  grade-trace``). The fit itself takes 30,067 clk_dsp cycles at both periods; the FIT
+  write's crossing (50 ns) and the interrupt's (about 30 ns) are what the bench counts
+  in more cycles. The locked bench passes on the grade's RTL from 860 ps (1.163 GHz);
+  the fit time holds from 845 ps and the restart window from 860 ps (run 19h).
 - The mutant survivors 7, 8, 96 and 103 of every release survive on the grade's RTL too
-  (run 19g); the bench notes give why no port shows them.
+  (run 19g). Each is proved equivalent to the RTL at the ports of a scope that masks it,
+  from the reset on, so no bench can kill them (run 20c, ``make mutant-proofs``). The
+  proofs do not cover states that only a scan load reaches.
 - The top's setup at sign-off (+6.6 ps) is 5.8 ps under the flow's timer and flat timing
   (+12.4 ps) on the same layout.
 - The sign-off's rtl check of every top leaves about 211 of 23,000 compare points to
-  random cycles; the project's own proof (``make top-equivalence``) covers them, but it
-  ran after run 19, at ``dd55b08``, not within that run.
+  random cycles; the project's own proof (``make top-equivalence``) covers them, and ran
+  within run 20b.
 
 Release 1.2
 -----------

@@ -73,6 +73,10 @@ run level stage reached            setup    TNS      hold     overflow DRC area 
 19f top   2.0 whole sign-off, OPEN +6.6 ps  0        +7.8 ps  0        0   6,989    ``19_signoff.rst``
 19g top   2.0 bench at 941 ps                                                       ``19_signoff.rst``
 19h top   2.0 bench, 845 to 900 ps                                                  ``19_signoff.rst``
+20a top   2.0 port trace, 1.2 RTL                                                   ``20_signoff.rst``
+20b all   whole sign-off, 2.0 OPEN +6.6 ps  0        +7.8 ps  0        0   6,989    ``20_signoff.rst``
+20c top   mutant survivor proofs                                                    ``20_signoff.rst``
+20d all   CI                                                                        ``20_signoff.rst``
 === ===== ======================== ======== ======== ======== ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane and the top placed and routed
