@@ -6,26 +6,11 @@ stages=$3
 work=$4
 shift 4
 
-# The checker refuses paths through links and inputs in its own folder: it runs in the
-# real folder, with its inputs one folder below.
-work=$(realpath -m "$work")
-case "$work" in
-  "$(realpath build)"/*) ;;
-  *) echo "eqcheck.sh: the work folder $work must lie in build/" >&2; exit 2 ;;
-esac
-rm -rf "$work"
-mkdir -p "$work/in"
+source "$(dirname "$0")/eqcheck_common.sh"
+equivalence_work "$work"
 cp -r "$stages" "$work/in/stages"
 
-libs=()
-for vt in RVT LVT SLVT; do
-  for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*; do
-    libs+=("$lib")
-  done
-done
-for macro in ${MACROS:-}; do
-  libs+=("$FLOW_HOME/platforms/asap7/lib/NLDM/$macro.lib")
-done
+equivalence_libs
 # BOX_LIBS are the views of the modules that BLACKBOX names (the hardened lane at the
 # top): the reference keeps those modules as boxes, compared at their pins.
 for lib in ${BOX_LIBS:-}; do

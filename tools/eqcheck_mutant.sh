@@ -5,27 +5,12 @@ work=$2
 golden_list=$3
 candidate_list=$4
 
-# The checker refuses paths through links and inputs in its own folder: it runs in the
-# real folder, with its inputs one folder below.
-work=$(realpath -m "$work")
-case "$work" in
-  "$(realpath build)"/*) ;;
-  *) echo "eqcheck_mutant.sh: the work folder $work must lie in build/" >&2; exit 2 ;;
-esac
 mapfile -t golden < <(grep -v '^\s*$' "$golden_list")
 mapfile -t candidate < <(grep -v '^\s*$' "$candidate_list")
-rm -rf "$work"
-mkdir -p "$work/in"
+source "$(dirname "$0")/eqcheck_common.sh"
+equivalence_work "$work"
 
-libs=()
-for vt in RVT LVT SLVT; do
-  for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*; do
-    libs+=("$lib")
-  done
-done
-for macro in ${MACROS:-}; do
-  libs+=("$FLOW_HOME/platforms/asap7/lib/NLDM/$macro.lib")
-done
+equivalence_libs
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")

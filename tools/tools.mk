@@ -17,9 +17,9 @@ UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[SDC-002\]
 EQUIV := eqcheck
 EQUIV_WALL := 900
 EQUIV_RUN = WALL=$(EQUIV_WALL) THREADS=4 tools/eqcheck.sh
-EQUIV_FILES := tools/eqcheck.sh tools/eqcheck.yaml
+EQUIV_FILES := tools/eqcheck.sh tools/eqcheck_common.sh tools/eqcheck.yaml
 EQUIV_TOP_RUN = JOB=eqcheck_top.yaml WALL=$(EQUIV_WALL) THREADS=4 tools/eqcheck.sh
-EQUIV_TOP_FILES := tools/eqcheck.sh tools/eqcheck_top.yaml
+EQUIV_TOP_FILES := tools/eqcheck.sh tools/eqcheck_common.sh tools/eqcheck_top.yaml
 
 # SIMULATION
 SIM := poppy
