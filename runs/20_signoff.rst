@@ -119,13 +119,18 @@ CI (20d)
 
 ``.ci/run`` passed in a fresh clone of ``02db384`` with an empty HOME and a bare PATH in
 975 s, while run 20b built its first levels beside it, and in one of ``8dd25ef``, with the
-mutant proofs and three of their fault cases, in 868 s on an otherwise idle machine (exit
-0 each time).
+mutant proofs and three of their fault cases, in 868 s on an otherwise idle machine, and in
+one of ``2da171c``, after the two equivalence scripts were made to share their set-up, in
+887 s on an otherwise idle machine (exit 0 each time). Before that CI run the lane, the
+four tops and the fault case were proved again in the working checkout, and mutants 8 and
+96 with their fault cases; the layouts that the working build redid on the way (the grade
+lane, and the placement of the 1.0 top) came out byte-identical to run 20b's.
 
 What was not run
 ----------------
 
-- A whole sign-off at ``c5c2bf1`` or later, with the mutant proofs inside it.
+- A whole sign-off at ``c5c2bf1`` or later, with the mutant proofs and the shared
+  equivalence set-up inside it.
 - The port trace on the grade's netlists as a check, and at periods other than the
   design file's.
 - The grade's bench, coverage, mutants and gate-level bench at 833 ps on the four pending
