@@ -83,10 +83,10 @@ ps, hold +10.6 ps and IR 0.32%. The grade's top report::
     PASS  ir           2 of 2 items passed, 898 s
 
 Every own check passed, with run 19's lines. New in this run are the top equivalence
-proofs, which now ran inside the whole sign-off, and the port trace::
+proofs, which now ran inside the whole sign-off (the 1.0, 1.1, 1.2 and grade tops proved
+equivalent, and the fault case with ``pready`` inverted found different), and the port
+trace::
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0)       1.0 top, 1.1 top, 1.2 top and the grade's top
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)   fault case, pready inverted
     PORT TRACE PASS: 12 runs, every trace the same; bench 8 pass and 4 fail, alike on both
     PORT TRACE FAULT FOUND: 1 of 1 runs differ
 
