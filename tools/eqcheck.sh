@@ -44,17 +44,4 @@ clocks=$(IFS=,; echo "${CLOCKS:-clk_dsp}")
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$(IFS=,; echo "${libs[*]}")|" -e "s|@CLOCKS@|$clocks|" \
     -e "s|@WALL@|${WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" "$(dirname "$0")/${JOB:-eqcheck.yaml}" > "$work/job.yaml"
 
-# EXPECT_DIFFERENT=1 is for a fault case: it passes only when the checker finds the two
-# designs different (its exit 1), and fails on a proof, no answer or a refused job.
-cd "$work"
-if [ "${EXPECT_DIFFERENT:-0}" = 1 ]; then
-  status=0
-  eqcheck --config job.yaml || status=$?
-  if [ "$status" -eq 1 ]; then
-    echo "eqcheck.sh: the designs differ, as the fault case expects"
-    exit 0
-  fi
-  echo "eqcheck.sh: the fault case expects the designs to differ (exit 1), the checker ended with $status" >&2
-  exit 1
-fi
-eqcheck --config job.yaml
+equivalence_check "$top"

@@ -26,3 +26,26 @@ equivalence_libs() {
     libs+=("$FLOW_HOME/platforms/asap7/lib/NLDM/$macro.lib")
   done
 }
+
+# CHECK
+# Runs the job in the work folder. EXPECT_DIFFERENT=1 is for a fault case: it passes only
+# when the checker finds the two designs different (its exit 1), and fails on a proof, no
+# answer or a refused job.
+equivalence_check() {
+  local name=$1
+  local status=0
+  cd "$work"
+  eqcheck --config job.yaml || status=$?
+  if [ "${EXPECT_DIFFERENT:-0}" = 1 ]; then
+    if [ "$status" -eq 1 ]; then
+      echo "$(basename "$0"): $name: the designs differ, as the fault case expects"
+      exit 0
+    fi
+    echo "$(basename "$0"): $name: the fault case expects the designs to differ (exit 1), the checker ended with $status" >&2
+    exit 1
+  fi
+  if [ "$status" -ne 0 ]; then
+    echo "$(basename "$0"): $name: no proof, the checker ended with $status" >&2
+  fi
+  exit "$status"
+}

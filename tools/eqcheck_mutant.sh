@@ -29,20 +29,4 @@ sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$(IFS=,; echo "${libs[*]}")|" -e "s|@CLOCK@
     -e "s|@RESET@|${RESET:-rst_n}|" -e "s|@WALL@|${WALL:-900}|" -e "s|@THREADS@|${THREADS:-4}|" \
     "$(dirname "$0")/eqcheck_mutant.yaml" > "$work/job.yaml"
 
-# EXPECT_DIFFERENT=1 passes only when the checker finds the designs different (its exit
-# 1), and fails on a proof, no answer or a refused job.
-cd "$work"
-status=0
-eqcheck --config job.yaml || status=$?
-if [ "${EXPECT_DIFFERENT:-0}" = 1 ]; then
-  if [ "$status" -eq 1 ]; then
-    echo "eqcheck_mutant.sh: $top: the designs differ, as the fault case expects"
-    exit 0
-  fi
-  echo "eqcheck_mutant.sh: $top: the fault case expects the designs to differ (exit 1), the checker ended with $status" >&2
-  exit 1
-fi
-if [ "$status" -ne 0 ]; then
-  echo "eqcheck_mutant.sh: $top: no proof, the checker ended with $status" >&2
-fi
-exit "$status"
+equivalence_check "$top"

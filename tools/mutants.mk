@@ -4,4 +4,3 @@
 # MACROS names compared at their pins. EXPECT_DIFFERENT=1 turns it into a fault case.
 MUTANT_EQUIV_WALL := 600
 MUTANT_EQUIV_RUN = WALL=$(MUTANT_EQUIV_WALL) THREADS=4 tools/eqcheck_mutant.sh
-MUTANT_EQUIV_FILES := tools/eqcheck_mutant.sh tools/eqcheck_common.sh tools/eqcheck_mutant.yaml
