@@ -2,7 +2,7 @@
 """Runs and comparison of the port trace (tests/trace).
 
 usage: port_trace.py runs DESIGN
-       port_trace.py compare REF NEW RUNS [--only N] [--expect-different]
+       port_trace.py compare REF NEW RUNS [--expect-different]
 
 runs     prints the bench runs of a design file, one a line as "N PLUSARGS", with
          +period_ns= set to the design's clk_dsp period, as the sign-off runs them.
@@ -34,26 +34,26 @@ def runs(design):
 
 
 def read_run(folder, number):
-    """Status, verdict, trace lines and a problem (or None) of one simulation."""
+    """Verdict, trace lines and a problem (or None) of one simulation."""
     folder = pathlib.Path(folder)
     try:
         status_text = (folder / f"{number}.status").read_text().strip()
         log = (folder / f"{number}.log").read_text(errors="replace")
         trace = (folder / f"{number}.trace").read_text(errors="replace")
     except OSError as error:
-        return None, None, None, f"missing file ({error.filename})"
+        return None, None, f"missing file ({error.filename})"
     if status_text not in ("0", "1"):
-        return None, None, None, f"simulator exit {status_text or 'unknown'}"
+        return None, None, f"simulator exit {status_text or 'unknown'}"
     verdicts = [line for line in log.splitlines() if line.startswith(("BENCH PASS", "BENCH FAIL"))]
     if len(verdicts) != 1:
-        return None, None, None, f"{len(verdicts)} bench verdict lines"
+        return None, None, f"{len(verdicts)} bench verdict lines"
     verdict = "pass" if verdicts[0].startswith("BENCH PASS") else "fail"
     if (verdict == "pass") != (status_text == "0"):
-        return None, None, None, f"verdict {verdict} with exit {status_text}"
+        return None, None, f"verdict {verdict} with exit {status_text}"
     lines = trace.splitlines()
     if not lines or not lines[0].startswith(HEADER) or not lines[-1].startswith(END):
-        return None, None, None, "incomplete trace"
-    return status_text, verdict, lines, None
+        return None, None, "incomplete trace"
+    return verdict, lines, None
 
 
 def first_difference(ref, new):
@@ -64,15 +64,12 @@ def first_difference(ref, new):
     return shorter + 1, (ref[shorter] if shorter < len(ref) else "(end)"), (new[shorter] if shorter < len(new) else "(end)")
 
 
-def compare(ref, new, runs_file, only=None, expect_different=False):
+def compare(ref, new, runs_file, expect_different=False):
     rows = []
     for line in pathlib.Path(runs_file).read_text().splitlines():
         if not line.strip():
             continue
-        number, args = line.split(" ", 1)
-        if only is not None and number != only:
-            continue
-        rows.append((number, args))
+        rows.append(tuple(line.split(" ", 1)))
     if not rows:
         print("PORT TRACE FAIL: no runs to compare")
         return 1
@@ -81,8 +78,8 @@ def compare(ref, new, runs_file, only=None, expect_different=False):
     broken = 0
     verdicts = {"pass": 0, "fail": 0}
     for number, args in rows:
-        _, ref_verdict, ref_lines, ref_problem = read_run(ref, number)
-        _, new_verdict, new_lines, new_problem = read_run(new, number)
+        ref_verdict, ref_lines, ref_problem = read_run(ref, number)
+        new_verdict, new_lines, new_problem = read_run(new, number)
         if ref_problem or new_problem:
             broken += 1
             print(f"run {number} ({args}): cannot compare: reference {ref_problem or 'ok'}, design {new_problem or 'ok'}")
@@ -115,19 +112,8 @@ def main(argv):
     if len(argv) == 3 and argv[1] == "runs":
         runs(argv[2])
         return 0
-    if len(argv) >= 5 and argv[1] == "compare":
-        only = None
-        expect_different = False
-        rest = argv[5:]
-        while rest:
-            word = rest.pop(0)
-            if word == "--only" and rest:
-                only = rest.pop(0)
-            elif word == "--expect-different":
-                expect_different = True
-            else:
-                sys.exit(__doc__)
-        return compare(argv[2], argv[3], argv[4], only, expect_different)
+    if argv[1:2] == ["compare"] and (len(argv) == 5 or argv[5:] == ["--expect-different"]):
+        return compare(argv[2], argv[3], argv[4], len(argv) == 6)
     sys.exit(__doc__)
 
 
