@@ -70,6 +70,20 @@ def share_flops(module, kept, pairs):
     return swap(left), swap(right)
 
 
+def add_cell(module, name, kind, connections, outputs=('Y',), parameters=None):
+    """Add a hidden cell whose ports in outputs are outputs and the others inputs."""
+    module['cells'][name] = {
+        'hide_name': 1, 'type': kind, 'parameters': parameters or {}, 'attributes': {},
+        'port_directions': {port: 'output' if port in outputs else 'input' for port in connections},
+        'connections': connections,
+    }
+
+
+def add_equal(module, name, left, right, result):
+    add_cell(module, name, '$eq', {'A': left, 'B': right, 'Y': [result]},
+             parameters={'A_SIGNED': 0, 'B_SIGNED': 0, 'A_WIDTH': len(left), 'B_WIDTH': len(left), 'Y_WIDTH': 1})
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('source')
@@ -120,27 +134,14 @@ def main():
     second_bits = [pairs[bit] for bit in first_bits]
     equal, initial = next_bit, next_bit + 1
     width = len(first_bits)
-    module['cells']['$pair_start$eq'] = {
-        'hide_name': 1, 'type': '$eq',
-        'parameters': {'A_SIGNED': 0, 'B_SIGNED': 0, 'A_WIDTH': width, 'B_WIDTH': width, 'Y_WIDTH': 1},
-        'attributes': {},
-        'port_directions': {'A': 'input', 'B': 'input', 'Y': 'output'},
-        'connections': {'A': first_bits, 'B': second_bits, 'Y': [equal]},
-    }
+    add_equal(module, '$pair_start$eq', first_bits, second_bits, equal)
     if args.when:
         if args.when not in module['netnames'] or len(module['netnames'][args.when]['bits']) != 1:
             sys.exit(f"pair_start_state: no one-bit net {args.when} in {args.top}")
         initial = module['netnames'][args.when]['bits'][0]
     else:
-        module['cells']['$pair_start$initstate'] = {
-            'hide_name': 1, 'type': '$initstate', 'parameters': {}, 'attributes': {},
-            'port_directions': {'Y': 'output'}, 'connections': {'Y': [initial]},
-        }
-    module['cells']['$pair_start$assume'] = {
-        'hide_name': 1, 'type': '$assume', 'parameters': {}, 'attributes': {},
-        'port_directions': {'A': 'input', 'EN': 'input'},
-        'connections': {'A': [equal], 'EN': [initial]},
-    }
+        add_cell(module, '$pair_start$initstate', '$initstate', {'Y': [initial]})
+    add_cell(module, '$pair_start$assume', '$assume', {'A': [equal], 'EN': [initial]}, outputs=())
     module['netnames']['pair_start_equal'] = {'hide_name': 0, 'bits': [equal], 'attributes': {}}
     if not args.when:
         module['netnames']['pair_start_first_cycle'] = {'hide_name': 0, 'bits': [initial], 'attributes': {}}
@@ -159,18 +160,9 @@ def main():
         right = [pairs[bit] for bit in kept]
         if args.share:
             left, right = share_flops(module, kept, pairs)
-        module['cells']['$pair_start$same'] = {
-            'hide_name': 1, 'type': '$eq',
-            'parameters': {'A_SIGNED': 0, 'B_SIGNED': 0, 'A_WIDTH': len(left), 'B_WIDTH': len(left), 'Y_WIDTH': 1},
-            'attributes': {},
-            'port_directions': {'A': 'input', 'B': 'input', 'Y': 'output'},
-            'connections': {'A': left, 'B': right, 'Y': [same]},
-        }
-        module['cells']['$pair_start$assert'] = {
-            'hide_name': 1, 'type': '$assert', 'parameters': {}, 'attributes': {},
-            'port_directions': {'A': 'input', 'EN': 'input'},
-            'connections': {'A': [same], 'EN': module['netnames'][args.judge]['bits']},
-        }
+        add_equal(module, '$pair_start$same', left, right, same)
+        add_cell(module, '$pair_start$assert', '$assert', {'A': [same], 'EN': module['netnames'][args.judge]['bits']},
+                 outputs=())
         module['netnames']['pair_registers_equal'] = {'hide_name': 0, 'bits': [same], 'attributes': {}}
         print(f"pair_start_state: {len(kept)} flip-flop bits asserted equal{' (shared)' if args.share else ''};"
               f" left out: {', '.join(left_out)}")
