@@ -121,7 +121,10 @@ CI (20d)
 975 s, while run 20b built its first levels beside it, and in one of ``8dd25ef``, with the
 mutant proofs and three of their fault cases, in 868 s on an otherwise idle machine, and in
 one of ``2da171c``, after the two equivalence scripts were made to share their set-up, in
-887 s on an otherwise idle machine (exit 0 each time). Before that CI run the lane, the
+887 s, and in one of ``94d8bd2``, after the final review's clean-ups (one function for the
+checker run and its fault case, and smaller helpers in the trace comparison and the
+start-state pairing, whose paired models came out identical), in 926 s, both on an
+otherwise idle machine (exit 0 each time). Before that CI run the lane, the
 four tops and the fault case were proved again in the working checkout, and mutants 8 and
 96 with their fault cases; the layouts that the working build redid on the way (the grade
 lane, and the placement of the 1.0 top) came out byte-identical to run 20b's.
