@@ -21,6 +21,7 @@ port                width   dir     clock     function
 ``smp_data``        192     in      clk_dsp   eight samples, sample 0 in bits 23 to 0
 ``smp_valid``       1       in      clk_dsp   vector valid; an invalid vector is taken as zero
 ``smp_frame``       1       in      clk_dsp   frame strobe, one cycle, sampled with the data
+                                              whether or not ``smp_valid`` is high
 ``dac_data``        192     out     clk_dsp   eight corrected samples
 ``lb_data``         192     in      clk_obs   loopback vector
 ``lb_valid``        1       in      clk_obs   loopback valid
@@ -32,7 +33,10 @@ port                width   dir     clock     function
 ``prdata``          32      out     pclk      APB3, zero outside a read's last cycle
 ``pready``          1       out     pclk      APB3
 ``pslverr``         1       out     pclk      APB3
-``irq``             1       out     pclk      level, high while any enabled status bit is set
+``irq``             1       out     pclk      level, high while any enabled status bit is set;
+                                              follows a change of ``STATUS``, ``CLIP`` or
+                                              ``IRQ_EN`` at the third or fourth pclk edge after
+                                              the next clk_dsp edge
 ``test_mode``       1       in      static    0 in function, 1 in scan shift
 ``scan_en``         1       in      scan_clk  shift enable
 ``scan_in``         24      in      scan_clk  chain inputs; 2k and 2k+1 feed lane k
@@ -48,7 +52,10 @@ Every input goes straight to a flip-flop and every output comes straight from on
 port                width        dir     function
 =================== ============ ======= ==============================================
 ``clk_dsp``         1            in      clock
-``rst_dsp_n``       1            in      synchronous reset, active low
+``rst_dsp_n``       1            in      synchronous reset, active low, registered like the
+                                         other inputs; ``tap_we`` and ``tap_swap`` are lost in
+                                         the first cycle with it high and taken from the
+                                         second
 ``win_data``        24 x TAPS    in      window, sample j in bits 24j+23 to 24j
 ``out_data``        24           out     corrected sample, I in bits 23 to 12
 ``tap_data``        40           in      ``{a, b, c, d}``, or ``{16'b0, dc_I, dc_Q}``
@@ -64,7 +71,8 @@ Registers
 ---------
 
 All registers are 32 bits wide and live in clk_dsp. Bits not listed read as zero and
-ignore writes. Reset values apply at ``rst_dsp_n``.
+ignore writes. At ``rst_dsp_n``, ``LB_GAIN`` takes the reset value in its row and every
+other field except those of ``ID`` resets to zero.
 
 ======== ============ ===== ==========================================================
 address  name         type  fields
@@ -79,8 +87,8 @@ address  name         type  fields
                             3 to 0: mu_shift
 0x0014   ``LB_GAIN``  RW    31 to 16: real part; 15 to 0: imaginary part; reset 0x4000_0000
 0x0018   ``LAG``      RO    5 to 0: lag of the last fit, -12 to +12, two's complement
-0x001C   ``STATUS``   W1C   0: load done; 1: capture done; 2: fit done; 3: load_err;
-                            4: capture_err; 5: fit_err; 6: clip (read only)
+0x001C   ``STATUS``   W1C   0: load done (set at the swap); 1: capture done; 2: fit done;
+                            3: load_err; 4: capture_err; 5: fit_err; 6: clip (read only)
 0x0020   ``IRQ_EN``   RW    same bits as STATUS
 0x0024   ``CLIP``     W1C   7 to 0: lane k reached full scale
 0x0040   ``DC0``      RW    23 to 12: dc_I; 11 to 0: dc_Q; one register per lane at
@@ -139,13 +147,16 @@ meeting                           outcome
 ================================= ==========================================================
 tap bank: loader, engine, APB     fixed priority loader, engine, APB; the loser waits a cycle
 APB and engine on one tap word    order free: each access is whole, so a read returns the
-                                  old or the new word, never a mix
+                                  old or the new word, never a mix; a lane's fit starts from
+                                  its words as they stand when the engine reaches the lane
 loader and engine on one set      order free per word; the load copies old or new words
 DAC capture bank: capture, engine capture first; an APB read waits until the capture ends,
 and APB                           up to 128 cycles
 capture reads: engine and APB     engine first; during the lag search the engine reads every
                                   cycle, so an APB read of either capture waits up to about
-                                  3,100 cycles; loop capture reads never wait for the writer
+                                  3,100 cycles; loop capture reads never wait for the writer,
+                                  and a loop capture row reads zero until the running capture
+                                  has written it and the row pointer has crossed to clk_dsp
 ``smp_frame`` during a load       ignored; the swap waits for the first strobe after the load
 ``CLIP`` clear and a clip of the  the bit stays set
 same bit in one cycle

@@ -211,31 +211,37 @@ clip are in the *IQC interface*, sections "Registers" and "Shared resources".
 Loopback capture
 ----------------
 
-``CAPTURE.start`` raises the capture enable toward clk_obs. The loopback delay
-(``LB_DELAY``, 0 to 255 clk_obs cycles) is held and loaded at least one clk_dsp cycle
-before the enable rises, and the enable's synchronizer has one stage more than the
-delay's. When the clk_obs side sees the enable rise it clears the row pointer and the
-invalid mark, holds the pointer at zero for four cycles plus ``LB_DELAY`` cycles, and then
-writes the loopback input register (``lb_data``) into one row every consecutive cycle,
-rows 0 to 127. A write cycle whose ``lb_valid`` is low sets the invalid mark, which holds
-until the next start. The row pointer counts rows written (0 to 128), Gray-coded, and
-advances past a row two clk_obs cycles after that row's mark could be set, so the mark
-reaches clk_dsp before the pointer that covers the row.
+``CAPTURE.start`` raises the capture enable toward clk_obs at the 15th clk_dsp edge after
+the edge that starts DAC row 0's cycle. The loopback delay (``LB_DELAY``, 0 to 255 clk_obs
+cycles) is held and loaded at least one clk_dsp cycle before the enable rises, and the
+enable's synchronizer has one stage more than the delay's. When the clk_obs side sees the
+enable rise it clears the row pointer and the invalid mark, holds the pointer at zero for
+four cycles plus ``LB_DELAY`` cycles, and then writes the loopback input register
+(``lb_data``) into one row every consecutive cycle, rows 0 to 127. Loop row 0 is therefore
+the ``lb_data`` sampled at the (``LB_DELAY`` + 8)th rising clk_obs edge after the enable
+rises (three synchronizer stages, the start and ``LB_DELAY`` + 4 hold cycles), or one edge
+later when the synchronizer's first stage misses the enable. A write cycle whose
+``lb_valid`` is low sets the invalid mark, which holds until the next start. The row
+pointer counts rows written (0 to 128), Gray-coded, and advances past a row two clk_obs
+cycles after that row's mark could be set, so the mark reaches clk_dsp before the pointer
+that covers the row.
 
 The clk_dsp side reads a bank row only below the synchronized pointer. After a start it
 first waits for the synchronized pointer to read zero, and trusts no other value before
 that. The capture is complete when the pointer reads 128 and the DAC-input capture is
 done. It is invalid if the mark is set when the pointer reads 128, or if ``rst_obs_n`` was
-asserted since the start. A new start during a capture restarts both captures.
-Only a start clears the pointer, never ``rst_obs_n``.
+asserted between the start and the completion. A new start during a capture restarts
+both captures. Only a start clears the pointer, never ``rst_obs_n``.
 
 Calibration engine
 ------------------
 
 A write of ``FIT`` with bit 31 set starts a fit of set ``FIT.set`` with step
-``FIT.mu_shift`` (0 to 15). The engine refuses to start, and sets ``STATUS.fit_err``,
-while a capture runs or when the last capture is incomplete or invalid (in release 1.2
-also when it is clipped, section "Clipped captures").
+``FIT.mu_shift`` (0 to 15). The engine takes ``FIT.set``, ``FIT.mu_shift`` and ``LB_GAIN``
+when it accepts the start, and a write of them during the fit leaves the running fit
+unchanged. The engine refuses to start, and sets ``STATUS.fit_err``, while a capture runs
+or when the last capture is incomplete or invalid (in release 1.2 also when it is clipped,
+section "Clipped captures").
 
 Let d[n] be DAC-input capture sample n (row n div 8, sample n mod 8) and u[n] the
 loopback sample n, for n = 0 to 1023.
@@ -258,10 +264,13 @@ g_1 and so on), in that order, it accumulates over the 124 vectors::
     grad = sum_t round21(e x conj(v_c))  for h_c,  round21(e x v_c)  for g_c
 
 where round21 of a complex product rounds each real part (Q.25, at most 30 bits) by 8
-bits to 21 bits and the sums saturate at 28 bits. Every error in a fit uses the taps read
-at its start. The new coefficient is sat16(coef + ((grad + 2^(2 + mu)) >>> (3 + mu))).
-A tap word is written back to the set once both of its coefficients are done. 124 terms
-of at most 2^20 stay below 2^27, so the accumulator cannot wrap.
+bits to 21 bits and the sums saturate at 28 bits. The new coefficient is
+sat16(coef + ((grad + 2^(2 + mu)) >>> (3 + mu))). 124 terms of at most 2^20 stay below
+2^27, so the accumulator cannot wrap.
+
+The engine reads a lane's TAPS words when it starts the lane, after the lag search or
+the previous lane's write-back. Every error of the lane uses those words, and the lane's
+words are written back to the set together after its last coefficient.
 
 Each fit scales the error by about 1 - 124 E|v|^2 2^-mu_shift, so firmware must choose
 ``mu_shift`` of at least log2(124 E|v|^2), with E|v|^2 the mean power of the scaled
@@ -283,8 +292,9 @@ accesses refused at a reset end with ``pslverr``, and then a write changes nothi
 read returns zero.
 
 The tap window takes 64-bit words as two halves. A write of the low half goes to a
-holding register, and a write of the high half writes the whole word. A read of either
-half reads the bank.
+holding register, and a write of the high half writes the whole word. There is one
+holding register for all words, and no reset clears it. A read of either half reads the
+bank.
 
 Resets
 ------
@@ -298,10 +308,12 @@ captures and fits abandoned, registers to their reset values. The sample input i
 accepted (taken as zero vectors) and ``dac_data`` is zero during the reset and for six
 cycles after it, while the lanes' pipelines drain. ``CLIP`` is cleared, and the samples
 that drain in those cycles set none of its bits. The tap banks and capture banks
-keep their contents. A pclk flag, asserted asynchronously and then passed through two
-pclk flops, tells the APB side of the reset. The APB side therefore sees the reset at
-every rising pclk edge from the third after ``rst_dsp_n`` falls to the fourth after it
-rises, both included, and in that time:
+keep their contents, and the DAC capture window reads its rows. The loop capture window
+reads zero until the next capture, since the clk_dsp side no longer trusts the row
+pointer, and a fit is refused until a new capture has completed. A pclk flag, asserted
+asynchronously and then passed through two pclk flops, tells the APB side of the reset.
+The APB side therefore sees the reset at every rising pclk edge from the third after
+``rst_dsp_n`` falls to the fourth after it rises, both included, and in that time:
 
 - an access is refused when the reset is seen at the rising edge that ends the
   access's third cycle, or at any later edge before the access completes, and it then
@@ -321,11 +333,21 @@ reset to succeed must start it on or after the second pclk edge after releasing
 loopback capture is marked invalid through its own flag into clk_dsp. The row pointer
 keeps its value. Nothing else changes.
 
-``presetn`` alone. The pclk side resets: ``pready`` and ``pslverr`` are low, ``irq`` is low.
-A clk_dsp access already accepted is completed or abandoned there. After the reset, the
-pclk side holds a flush request into clk_dsp until clk_dsp answers that it is idle, with
-no access in progress and no acknowledge raised. Only then does the pclk side accept a
-new access, so an old acknowledge never completes a new access.
+``presetn`` alone. The pclk side resets. Through its synchronizer and the two flops after
+it, the pclk side sees ``presetn`` at every rising pclk edge from the third after it falls
+to the fourth after it rises, and ``pready``, ``pslverr`` and ``irq`` are low from the
+third edge after the fall. A clk_dsp access already accepted is completed or abandoned
+there. After the reset, the pclk side holds a flush request into clk_dsp until clk_dsp
+answers that it is idle, with no access in progress and no acknowledge raised. Only then
+does the pclk side accept a new access, so an old acknowledge never completes a new
+access.
+
+``presetn`` and ``rst_dsp_n`` together. While the pclk side sees ``presetn`` it neither
+accepts nor refuses an access. An access still in progress when ``presetn`` is no longer
+seen is refused if the APB side sees the clk_dsp reset at the second or a later pclk edge
+after that, and otherwise waits for the flush handshake and is performed. An access
+whose ``psel`` rises in the cycle opened by the second or a later pclk edge after the
+later of the two releases is performed.
 
 Test
 ----
