@@ -95,8 +95,8 @@ address  name         type  fields
  to 0x5C ``DC7``            0x40 + 4k
 ======== ============ ===== ==========================================================
 
-``ID`` reads 0x0002_1A06 at TAPS = 6. The revision is 2 in release 1.2, 1 in release 1.1
-and 0 in release 1.0. Release 1.1 has no ``CAPTURE.clipped`` (bit 2 reads zero) and its
+``ID`` reads 0x0003_1A06 at TAPS = 6. The revision is 3 in release 1.3, 2 in release 1.2,
+1 in release 1.1 and 0 in release 1.0. Release 1.1 has no ``CAPTURE.clipped`` (bit 2 reads zero) and its
 bit 0 reads the loopback capture's invalid mark alone. Release 1.0 also has no ``CLIP``
 register and no ``STATUS.clip`` or ``IRQ_EN`` bit 6 (they read zero there and ``CLIP`` is
 refused with ``pslverr``).
@@ -112,7 +112,9 @@ A ``LOAD`` or ``FIT`` start with a set of SETS or more sets the unit's error bit
 ``STATUS`` and does nothing else. A start bit written while the unit is busy sets the
 unit's error bit in ``STATUS`` and is
 otherwise ignored, except ``CAPTURE.start``, which restarts a running capture. A capture
-start while a fit runs is refused with ``capture_err``.
+start while a fit runs is refused with ``capture_err``. A refused start writes none of its
+register's fields, whatever the reason for the refusal (in release 1.2 and earlier a
+refused ``LOAD`` or ``FIT`` start still writes the set and step).
 
 Clip flags
 ----------

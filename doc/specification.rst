@@ -13,14 +13,17 @@ The design runs at 1.0625 GHz (941.2 ps) in ASAP7 and has two levels: ``iqc_lane
 hardened partition placed eight times, and ``iqc_top``. Ports, registers and memory
 windows are listed in the interface document (*IQC interface*). This document gives the
 function, the number formats, the pipeline and the behaviour at resets. It describes
-release 1.2. Release 1.1 lacks the clipped-capture flag (section "Clipped captures") and
-reads revision 1 in ``ID``, and release 1.0 also lacks the output clip flags (section
-"Output clip flags") and reads revision 0.
+release 1.3. Release 1.2 reads revision 2 in ``ID`` and differs in three rules, each
+marked where it is given: the clk_dsp side's gate after a reset (section "Resets"), the end
+of a capture cut by ``rst_obs_n`` (section "Loopback capture") and the fields of a refused
+start (*IQC interface*, section "Registers"). Release 1.1 also lacks the clipped-capture
+flag (section "Clipped captures") and reads revision 1, and release 1.0 also lacks the
+output clip flags (section "Output clip flags") and reads revision 0.
 
-Release 2.0 is the 1.2 GHz speed grade of release 1.2, for a 9.6 GS/s DAC: ``clk_dsp`` and
+Release 2.1 is the 1.2 GHz speed grade of release 1.3, for a 9.6 GS/s DAC: ``clk_dsp`` and
 ``clk_obs`` run at 1.2 GHz (833.3 ps), and the function, the latency in clk_dsp cycles and
-the behaviour at every port in every cycle are those of release 1.2, with ``ID`` revision
-2. Times that this document gives in cycles of ``clk_dsp`` hold for the grade in its
+the behaviour at every port in every cycle are those of release 1.3, with ``ID`` revision
+3. Times that this document gives in cycles of ``clk_dsp`` hold for the grade in its
 cycles, so they are 11% shorter there; those set by ``pclk`` are unchanged.
 
 Parameters
@@ -233,6 +236,12 @@ done. It is invalid if the mark is set when the pointer reads 128, or if ``rst_o
 asserted between the start and the completion. A new start during a capture restarts
 both captures. Only a start clears the pointer, never ``rst_obs_n``.
 
+A capture ends when both captures have stopped, complete or not, and its end sets
+``STATUS.capture_done``. A capture that ``rst_obs_n`` cuts, or that starts while it is
+asserted, therefore ends when the DAC-input capture is done, reads invalid and not
+complete, and a fit start after it is refused with ``fit_err``. In release 1.2 and earlier
+only a complete capture sets ``capture_done``.
+
 Calibration engine
 ------------------
 
@@ -323,7 +332,11 @@ The APB side therefore sees the reset at every rising pclk edge from the third a
 - an access that completes before the third edge completes normally.
 
 When the reset is no longer seen, the pclk side runs the flush handshake below, and an
-access that has not been refused waits for it and is then performed. An access whose
+access that has not been refused waits for it and is then performed. After its own reset
+the clk_dsp side takes no request until that handshake has ended, since a short reset can
+end before the APB side sees it and the request that the APB side raises meanwhile is
+then refused. An access refused this way is therefore never performed after the reset
+(in release 1.2 and earlier such a write or start could be). An access whose
 ``psel`` rises in the cycle opened by the second or a later pclk edge after the release
 is therefore performed. Firmware that needs the first access after a clk_dsp
 reset to succeed must start it on or after the second pclk edge after releasing
