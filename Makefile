@@ -232,13 +232,16 @@ ci:
 	$(MAKE) eco-rtl eco-bench
 	signoff run signoff/iqc_top_eco.toml -j 8 --only lock,design,bench --out build/signoff/iqc_top_eco_ci
 	$(MAKE) metal-rtl metal-bench
-	signoff run signoff/iqc_top_metal.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/iqc_top_metal_ci
+	signoff run signoff/iqc_top_metal.toml -j 8 --only lock,design,bench --out build/signoff/iqc_top_metal_ci
+	$(MAKE) fix-rtl fix-bench
+	signoff run signoff/iqc_top_fix.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/iqc_top_fix_ci
 	$(MAKE) lane-place
 	$(MAKE) lane-equivalence
 	$(MAKE) lane-early
 	$(MAKE) top-early
 	$(MAKE) top-equivalence
 	$(MAKE) equivalence-fault
+	$(MAKE) fix-equivalence
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) grade-constraints
@@ -262,7 +265,7 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: lane top eco metal grade
+signoff: lane top eco metal fix grade
 	failed=0; \
 	signoff run signoff/iqc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
@@ -274,6 +277,8 @@ signoff: lane top eco metal grade
 	$(MAKE) eco-checks || failed=1; \
 	signoff run signoff/iqc_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) metal-checks || failed=1; \
+	signoff run signoff/iqc_top_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) fix-checks || failed=1; \
 	signoff run signoff/iqc_lane_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/iqc_top_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) grade-checks || failed=1; \
@@ -295,4 +300,5 @@ FORCE:
 -include flow/metal/metal.mk
 -include flow/handoff.mk
 -include flow/grade/grade.mk
+-include flow/fix/fix.mk
 -include tests/mutants/mutants.mk

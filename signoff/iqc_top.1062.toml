@@ -1,4 +1,4 @@
-# The constraints and the lane of the three releases at 1.0625 GHz (1.0, 1.1 and 1.2); the
+# The constraints and the lane of the four releases at 1.0625 GHz (1.0 to 1.3); the
 # 1.2 GHz grade names its own.
 
 # MODES

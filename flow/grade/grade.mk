@@ -3,15 +3,15 @@
         grade-budget-table measure-offset-fault grade-trace grade-trace-fault
 
 # THE 1.2 GHZ GRADE
-# Release 2.0 implements both levels anew at 833.33 ps with release 1.2's function: its
-# RTL is a copy of the sources with the 1.1 and 1.2 patches and then the grade's own
-# timing patch applied, under build/grade, and its bench is release 1.2's. The levels are
+# Release 2.1 implements both levels anew at 833.33 ps with release 1.3's function: its
+# RTL is a copy of the sources with the 1.1, 1.2 and 1.3 patches and then the grade's own
+# timing patch applied, under build/grade, and its bench is release 1.3's. The levels are
 # built by the same stages as release 1.0, in folders of their own, with the grade's
 # functional constraints (scripts/grade_constraints.py writes them from 1.0's).
 GRADE := build/grade
 GRADE_LANE := build/iqc_lane_1200
 GRADE_TOP := build/iqc_top_1200
-GRADE_PATCHES := eco/rtl.patch eco/rtl_1.2.patch $(wildcard eco/rtl_1200.patch)
+GRADE_PATCHES := eco/rtl.patch eco/rtl_1.2.patch eco/rtl_1.3.patch eco/rtl_1200.patch
 GRADE_LANE_RTL = $(patsubst rtl/%,$(GRADE)/rtl/%,$(LANE_RTL))
 GRADE_TOP_RTL = $(patsubst rtl/%,$(GRADE)/rtl/%,$(TOP_RTL))
 
@@ -24,14 +24,13 @@ $(GRADE)/rtl/patched: $(GRADE)/rtl.sha
 	$(foreach patch,$(GRADE_PATCHES),patch -s --no-backup-if-mismatch -p1 -d $(GRADE) < $(patch) &&) true
 	touch $@
 
-# The bench is release 1.2's, unchanged.
+# The bench is release 1.3's, unchanged.
 $(GRADE)/tb.sha: FORCE
-	@scripts/stamp.sh $@ $(sort $(wildcard tb/*)) eco/bench.patch eco/bench_1.2.patch
+	@scripts/stamp.sh $@ $(sort $(wildcard tb/*)) $(FIX_BENCH_PATCHES)
 
 $(GRADE)/tb/patched: $(GRADE)/tb.sha
 	rm -rf $(GRADE)/tb && mkdir -p $(GRADE)/tb && cp tb/* $(GRADE)/tb/
-	patch -s --no-backup-if-mismatch -p1 -d $(GRADE) < eco/bench.patch
-	patch -s --no-backup-if-mismatch -p1 -d $(GRADE) < eco/bench_1.2.patch
+	$(foreach patch,$(FIX_BENCH_PATCHES),patch -s --no-backup-if-mismatch -p1 -d $(GRADE) < $(patch) &&) true
 	touch $@
 
 grade-rtl: $(GRADE)/rtl/patched
@@ -63,7 +62,7 @@ $(GRADE)/top_floorplan.def: build/iqc_top/5_place.odb scripts/floorplan_def.py
 GRADE_LANE_VARS = LANE=$(GRADE_LANE) LANE_RTL="$(GRADE_LANE_RTL)" LANE_FUNC_SDC=constraints/iqc_lane_1200.sdc \
   LANE_SHIFT_SDC=constraints/iqc_lane_1200_shift.sdc LANE_ROUTED=7_2_eco LANE_FLOORPLAN=$(GRADE)/lane_floorplan.def
 GRADE_TOP_VARS = $(GRADE_LANE_VARS) TOP=$(GRADE_TOP) TOP_RTL="$(GRADE_TOP_RTL)" TOP_FUNC_SDC=constraints/iqc_top_1200.sdc \
-  TOP_OFFSETS=flow/grade/offsets.tcl TOP_PINS=$(GRADE)/top_floorplan.def TOP_SPARES=flow/grade/spares.tcl
+  TOP_OFFSETS=flow/grade/offsets.tcl TOP_PINS=$(GRADE)/top_floorplan.def TOP_SPARES=flow/top/spares.tcl
 
 grade-lane-place: grade-rtl $(GRADE)/lane_floorplan.def
 	$(MAKE) lane-place $(GRADE_LANE_VARS)
@@ -141,17 +140,17 @@ grade-early: grade-rtl $(GRADE)/lane_floorplan.def
 # The locked bench misses four runs at the grade's periods, which its figures were not
 # taken at, so coverage, mutants and the gate-level bench of the grade's own
 # configuration stay open. This runs those checks on the grade's RTL and netlists with
-# the bench at release 1.2's periods (signoff/iqc_top_1200_941.toml). It signs nothing
-# off; it shows whether the grade's RTL patch and netlists keep 1.2's function where the
+# the bench at release 1.3's periods (signoff/iqc_top_1200_941.toml). It signs nothing
+# off; it shows whether the grade's RTL patch and netlists keep 1.3's function where the
 # bench's calibration holds.
 grade-standin: grade-rtl grade-bench
 	signoff run signoff/iqc_top_1200_941.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants,gatesim \
 	  --out build/signoff/iqc_top_1200_941
 
-# PORT TRACE AGAINST RELEASE 1.2
-# The grade keeps release 1.2's cycle behaviour at every port. Each bench run of the
+# PORT TRACE AGAINST RELEASE 1.3
+# The grade keeps release 1.3's cycle behaviour at every port. Each bench run of the
 # grade's design file, at the grade's periods as the sign-off runs it, runs on release
-# 1.2's RTL and on the grade's, with the same bench and memory models and with
+# 1.3's RTL and on the grade's, with the same bench and memory models and with
 # tests/trace/iqc_port_trace.sv beside them, which writes the functional outputs cycle by
 # cycle. The two traces of every run must be the same, and so must the bench's verdicts
 # (scripts/port_trace.py). Whether the bench passes is the sign-off's to judge, not this
@@ -174,23 +173,23 @@ define port_trace_runs
 	done < $(3)
 endef
 
-grade-trace: grade-rtl grade-bench metal-rtl
+grade-trace: grade-rtl grade-bench fix-rtl
 	@mkdir -p $(GRADE_TRACE)
 	python3 scripts/port_trace.py runs $(GRADE_TRACE_DESIGN) > $(GRADE_TRACE)/runs.txt
-	$(call port_trace_runs,$(GRADE_TRACE)/1.2,$(METAL)/rtl,$(GRADE_TRACE)/runs.txt)
-	$(call port_trace_runs,$(GRADE_TRACE)/2.0,$(GRADE)/rtl,$(GRADE_TRACE)/runs.txt)
-	status=0; python3 scripts/port_trace.py compare $(GRADE_TRACE)/1.2 $(GRADE_TRACE)/2.0 $(GRADE_TRACE)/runs.txt \
+	$(call port_trace_runs,$(GRADE_TRACE)/1.3,$(FIX)/rtl,$(GRADE_TRACE)/runs.txt)
+	$(call port_trace_runs,$(GRADE_TRACE)/2.1,$(GRADE)/rtl,$(GRADE_TRACE)/runs.txt)
+	status=0; python3 scripts/port_trace.py compare $(GRADE_TRACE)/1.3 $(GRADE_TRACE)/2.1 $(GRADE_TRACE)/runs.txt \
 	  > $(GRADE_TRACE)/compare.txt || status=$$?; cat $(GRADE_TRACE)/compare.txt; exit $$status
 
-grade-trace-fault: grade-rtl grade-bench metal-rtl
+grade-trace-fault: grade-rtl grade-bench fix-rtl
 	rm -rf $(GRADE_TRACE)/fault && mkdir -p $(GRADE_TRACE)/fault/rtl
 	python3 scripts/port_trace.py runs $(GRADE_TRACE_DESIGN) | grep -E '^[0-9]+ \+test=apb ' > $(GRADE_TRACE)/fault/runs.txt
 	cp $(GRADE)/rtl/*.sv $(GRADE_TRACE)/fault/rtl/
 	sed -i 's/^  iqc_sync u_irq_sync (/  iqc_sync #(.STAGES (3)) u_irq_sync (/' $(GRADE_TRACE)/fault/rtl/iqc_top.sv
 	grep -q 'STAGES (3)) u_irq_sync' $(GRADE_TRACE)/fault/rtl/iqc_top.sv
-	$(call port_trace_runs,$(GRADE_TRACE)/fault/1.2,$(METAL)/rtl,$(GRADE_TRACE)/fault/runs.txt)
+	$(call port_trace_runs,$(GRADE_TRACE)/fault/1.3,$(FIX)/rtl,$(GRADE_TRACE)/fault/runs.txt)
 	$(call port_trace_runs,$(GRADE_TRACE)/fault/late_irq,$(GRADE_TRACE)/fault/rtl,$(GRADE_TRACE)/fault/runs.txt)
-	python3 scripts/port_trace.py compare $(GRADE_TRACE)/fault/1.2 $(GRADE_TRACE)/fault/late_irq \
+	python3 scripts/port_trace.py compare $(GRADE_TRACE)/fault/1.3 $(GRADE_TRACE)/fault/late_irq \
 	  $(GRADE_TRACE)/fault/runs.txt --expect-different
 
 # ANY TARGET ON THE GRADE

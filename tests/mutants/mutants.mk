@@ -5,11 +5,11 @@ include tools/mutants.mk
 
 # SURVIVOR PROOFS
 # Each survivor of the sign-off's mutant check is proved equivalent to the RTL at the
-# ports of its scope (tests/mutants/README.rst), on the grade's patched copy of the RTL.
+# ports of its scope (tests/mutants/README.rst), on release 1.2's patched copy of the RTL.
 # The fault cases put a mutant that reaches those ports through the same set-up and pass
 # only when it is found different. Logs stay under build/mutants.
 MUTANTS := build/mutants
-MUTANTS_RTL := build/grade/rtl
+MUTANTS_RTL := build/metal/rtl
 MUTANT_TABLE := tests/mutants/mutants.yaml
 MUTANT_PROOF_TIMEOUT := 1200
 
