@@ -235,3 +235,36 @@ the run or check that covers it.
      - The lane's product and tree stages miss by 69 and 76 ps together at 833 ps. Moving a compressor level does not change the sum, and offsets on both put ``total_q`` past the 120 ps limit.
      - The lane is synthesized at 833 ps first and its stages read. The upper carry-propagate bits or the DC offset move into the round and saturate stage only if the stages still miss, keeping latency 9.
      - lane sign-off setup at SS at 833 ps (run 18); the locked bench
+
+Faults of release 1.2
+---------------------
+
+Simulation of release 1.2's RTL against the specification, the interface and the
+integration notes found three faults at the ports, which release 1.3 and its grade mend.
+R8 did not close the first: its flag decides the refusal on the pclk side, and nothing
+stopped the clk_dsp side from taking a request that rose after its own short reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - A ``rst_dsp_n`` pulse of up to 15 ns that ends before the pclk side sees it lets the clk_dsp side take the request that the pclk side raises meanwhile, so a write or start that ends with ``pslverr`` is performed after the reset.
+     - After its reset the clk_dsp side takes no request until the flush handshake that the pclk side runs after every clk_dsp reset has ended.
+     - bench ``test=resets_apb`` (reset_refusal: 120 ``DC3`` writes and 60 ``LOAD`` starts against pulses of 0.1 to 25 ns)
+   * - F2
+     - high
+     - A capture that ``rst_obs_n`` cuts, or that starts while it is low, ends invalid and never complete, so ``STATUS.capture_done`` never sets and firmware that waits for it as the integration notes say waits for ever.
+     - The end of a capture, complete or not, sets ``capture_done``: the status also takes the fall of the capture's busy without completion.
+     - bench ``test=resets_domains`` (capture_cut: pulses while rows are written and in the hold, and ``rst_obs_n`` low at the start)
+   * - F3
+     - medium
+     - A ``LOAD`` or ``FIT`` start that is refused (a set past the last, a swap pending, a fit running, no good capture) still writes the register's set and step, which then read the refused values.
+     - A start with a set past the last writes nothing, and the loader's or engine's error pulse puts the fields back, two cycles after the write and before any access can read them.
+     - bench ``test=apb`` (refused_starts: every reason for a refusal that the ports can reach)
