@@ -13,7 +13,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  Runs
  ----
-@@ -185,8 +186,38 @@
+@@ -185,8 +186,42 @@
                                               gives zero; 8 starts and 16 reads of ``CAPTURE`` amid random
                                               clips with a 5 ns ``rst_dsp_n`` at a random point, judged
                                               as below; a capture after it reads 0x2
@@ -32,8 +32,12 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +                                             and ``rst_obs_n`` low at the start and released 20, 60 or
 +                                             400 cycles after it: each capture ends reading 0x1, with
 +                                             ``STATUS`` 0x2 and ``irq`` high under ``IRQ_EN`` bit 1,
-+                                             and the FIT is refused; a restart shows no capture done
-+                                             until the restarted capture completes, and a whole
++                                             and the FIT is refused. A capture started in ``rst_obs_n``
++                                             and a whole one at ``LB_DELAY`` 200 are polled at once
++                                             after the start, and ``irq`` must be low at the ``psel``
++                                             of every ``CAPTURE`` read that finds the capture busy. The
++                                             first read must find it busy. A restart shows no capture
++                                             done until the restarted capture completes, and a whole
 +                                             capture still completes
 +``+test=refused_starts``                     ``LOAD`` and ``FIT`` starts refused for a set of 26 or
 +                                             more, with no capture since the reset, with set 7's swap
@@ -52,7 +56,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  The lane is signed off with ``+test=workload`` alone, so that run also carries the lane's
  Booth digit and set reset checks.
  
-@@ -226,6 +257,20 @@
+@@ -226,6 +261,29 @@
  the end of the access's third cycle until it completes, so an access whose ``psel`` rises in the
  cycle opened by the second edge after the release or later must be performed.
  
@@ -70,10 +74,19 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +941 ps and at 833 ps. All of them came from pulses of 15 ns or less that fell 41.7 to 57.3 ns
 +after the ``pready``.
 +
++The capture_cut run judges ``capture_done`` during a capture through ``irq``, which rises only
++after the status bit has set, so a level seen at a read's ``psel`` was set before the read is
++performed. A ``STATUS`` read cannot be judged this way, because only a ``CAPTURE`` read after it
++could show that the capture was still busy. A capture started in ``rst_obs_n`` ends 160 to 175 ns
++after the ``psel`` of its start (130 clk_dsp cycles after the edge that performs the write), and
++an access takes 100 ns, so only the first read after the start is performed inside it. On
++release 1.3 that read is performed 22 ns before the capture ends at 941 ps, and 9 ns before it on
++the grade at 833 ps.
++
  The specification gives no fit time, so the fit2 run holds the engine to its own. On the RTL of
  commit 0984822 that run saw ``irq`` 30,149 or 30,159 clk_dsp cycles after the psel of the FIT
  write, for pclk phases from 0.5 to 8.1 ns. The check takes 30,154 and allows 12 cycles either way,
-@@ -258,6 +303,13 @@
+@@ -258,6 +316,18 @@
    are placed on exact rows, but of the row 0 that the capture shows afterwards.
  - ``CAPTURE.clipped`` while a capture is busy, which may read set. Only the capture traffic of
    the apb run reads it then, and only checks it against bit 0.
@@ -84,9 +97,21 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +  keeps the banks and clears both registers, so the ports do not show whether clk_dsp took
 +  such an access before or after the reset. The reset_refusal run judges ``DC3`` writes and
 +  ``LOAD`` starts only.
++- A ``capture_done`` set late in a busy capture. ``irq`` follows ``STATUS`` three or four pclk
++  edges late, so the first read after a start shows a status bit set up to about 20 clk_dsp cycles
++  after the edge that performs the write (25 at 833 ps). That covers the two start cycles, but a
++  capture started in ``rst_obs_n`` lasts 130. The whole capture at ``LB_DELAY`` 200 lasts about
++  350 cycles and is judged for its first 130 or so at 833 ps and 200 at 941 ps.
  - A clip that only the lane filter's saturation produces reaches a capture in the ``fit3`` case
    alone. Every other clipped capture takes its full-scale code from the input through an
    identity set.
+@@ -320,4 +390,5 @@
+   cycle only, the third after the edge that performs the CAPTURE write. Only a CAPTURE read shows
+   ``cap_busy``, and the bridge executes the next access no earlier than the fifth cycle after
+   that edge. The fit start that ``cap_busy`` also blocks is refused in that cycle in any case, because the capture
+-  start has cleared ``complete``.
++  start has cleared ``complete``. In release 1.3 the drop ends a capture started in ``rst_obs_n``
++  and sets ``capture_done`` early, which the capture_cut run catches.
 diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 --- a/tb/iqc_tb.sv
 +++ b/tb/iqc_tb.sv
@@ -99,7 +124,7 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
    localparam int START = 31;
    localparam int BUSY = 30;
    localparam int PENDING = 29;
-@@ -2596,6 +2596,281 @@
+@@ -2596,6 +2596,324 @@
    endtask
  
    //==========================================================================================
@@ -206,10 +231,40 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +  //==========================================================================================
 +  // CAPTURES CUT BY rst_obs_n
 +  //==========================================================================================
++  // Polls CAPTURE after a start until it reads idle, sampling irq at the psel of each read, with
++  // IRQ_EN holding capture_done alone. A level seen at the psel was set before the read, so irq
++  // must be low at every read that finds the capture busy. An access takes 100 ns and a capture
++  // started in rst_obs_n ends 160 to 175 ns after the start's psel, so there only the first read
++  // falls inside it. That read must find the capture busy, or nothing has been judged.
++  task automatic expect_no_early_done(string what);
++    logic [31:0] data;
++    logic irq_at_read;
++    longint accesses_before;
++
++    for (int p = 0; p < 12; p++) begin
++      accesses_before = apb.accesses;
++      fork
++        read_register(CAPTURE, data);
++        begin
++          wait (apb.accesses != accesses_before);
++          irq_at_read = irq;
++        end
++      join
++      if (data[BUSY] !== 1'b1) begin
++        if (p == 0) fail($sformatf("%s: CAPTURE reads %h at the first read after the start, so capture_done is not judged", what, data));
++        return;
++      end
++      if (irq_at_read !== 1'b0) begin
++        fail($sformatf("%s: irq high with capture_done enabled before a CAPTURE read that reads busy", what));
++        return;
++      end
++    end
++  endtask
++
 +  // A CAPTURE start from LB_DELAY delay with rst_obs_n low for width ns from cycles clk_dsp cycles
 +  // after its pready, or, when held is set, low from before the write until cycles after its
 +  // pready. The capture must end invalid and not complete, with capture_done and its irq, and the
-+  // next FIT must be refused.
++  // next FIT must be refused. A capture started in rst_obs_n must show no capture_done while busy.
 +  task automatic cut_capture(int delay, int cycles, real width, bit held);
 +    logic [31:0] data;
 +    longint accesses_before;
@@ -223,7 +278,10 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +    if (held) rst_obs_n = 1'b0;
 +    accesses_before = apb.accesses;
 +    fork
-+      write_register(CAPTURE, 32'h1 << START);
++      begin
++        write_register(CAPTURE, 32'h1 << START);
++        if (held) expect_no_early_done(what);
++      end
 +      begin
 +        wait (apb.accesses != accesses_before);
 +        @(posedge pready);
@@ -266,6 +324,16 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +    cut_capture(0, 20, 0.0, 1'b1);
 +    cut_capture(0, 400, 0.0, 1'b1);
 +    cut_capture(200, 60, 0.0, 1'b1);
++
++    // A WHOLE CAPTURE SETS NO capture_done WHILE BUSY
++    // LB_DELAY 200 keeps it busy for three or four reads.
++    write_register(LB_DELAY, 32'd200);
++    write_register(CAPTURE, 32'h1 << START);
++    expect_no_early_done("whole capture with LB_DELAY 200");
++    wait_capture(12, ended);
++    if (!ended || capture_status !== (32'h1 << COMPLETE)) fail($sformatf("whole capture with LB_DELAY 200: CAPTURE reads %h", capture_status));
++    expect_register(STATUS, 32'h1 << CAPTURE_DONE, "STATUS after a whole capture with LB_DELAY 200");
++    clear_status();
 +
 +    // A RESTART KEEPS BUSY HIGH: one capture_done, for the restarted capture
 +    write_register(LB_DELAY, 32'd40);
@@ -381,7 +449,7 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
    // MAIN
    //==========================================================================================
    bit reset_done = 1'b0;
-@@ -2619,7 +2894,8 @@
+@@ -2619,7 +2937,8 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      $display("test %s, clk_dsp %0.5f ns, clk_obs %0d ps (phase %0d, jitter %0d)", test, period_ns, obs_period_ps,
               obs_phase_ps, obs_jitter_ps);
@@ -391,7 +459,7 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        fail($sformatf("no test named %s", test));
        finish_run();
      end
-@@ -2678,6 +2954,9 @@
+@@ -2678,6 +2997,9 @@
        power_on_reset();
        run_clip();
        run_clipped_capture();
@@ -401,7 +469,7 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        finish_run();
      end
    end
-@@ -2686,6 +2965,8 @@
+@@ -2686,6 +3008,8 @@
      wait (reset_done);
      if (test == "resets_apb") begin
        run_resets_apb();
@@ -410,7 +478,7 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        finish_run();
      end
    end
-@@ -2694,6 +2975,8 @@
+@@ -2694,6 +3018,8 @@
      wait (reset_done);
      if (test == "resets_domains") begin
        run_resets_domains();
@@ -419,7 +487,7 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        finish_run();
      end
    end
-@@ -2707,8 +2990,32 @@
+@@ -2707,8 +3033,32 @@
      end
    end
  
@@ -449,7 +517,7 @@ diff -ru a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +
    // WATCHDOG
 -  // The longest run takes about 105 us of simulated time. A run that goes wrong stops early, once it
-+  // The longest run takes about 131 us of simulated time. A run that goes wrong stops early, once it
++  // The longest run takes about 135 us of simulated time. A run that goes wrong stops early, once it
    // has 50 errors, to save the time of the runs that repeat it.
    initial begin
      repeat (25) begin
