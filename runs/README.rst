@@ -77,6 +77,11 @@ run level stage reached            setup    TNS      hold     overflow DRC area 
 20b all   whole sign-off, 2.0 OPEN +6.6 ps  0        +7.8 ps  0        0   6,989    ``20_signoff.rst``
 20c top   mutant survivor proofs                                                    ``20_signoff.rst``
 20d all   CI                                                                        ``20_signoff.rst``
+21a top   1.3 top, partial sign.   +19.6 ps 0        +7.8 ps  0        0   6,839    ``21_release13.rst``
+21a top   2.1 top, partial sign.   +15.0 ps 0        +8.9 ps  0        0   7,069    ``21_release13.rst``
+21b top   1.3 sign-off, PASS       +19.6 ps 0        +7.8 ps  0        0   6,839    ``21_release13.rst``
+21b top   2.1 sign-off, OPEN       +15.0 ps 0        +8.9 ps  0        0   7,069    ``21_release13.rst``
+21c all   CI                                                                        ``21_release13.rst``
 === ===== ======================== ======== ======== ======== ======== === ======== ======================
 
 The layout pictures are in ``pictures/``: the routed lane and the top placed and routed
@@ -93,7 +98,10 @@ timing across the hierarchy in run 11. ``schedule.rst`` is the skew schedule rec
 1.1 top, written by ``make schedule`` within ``make eco-checks`` (run 14), and
 ``schedule_1.2.rst`` and ``port_arrivals_1.2.rst`` those of the 1.2 top, copied from
 ``make metal-checks`` (run 16). ``signoff.csv`` holds the figures that the sign-off command
-records and compares (run 16).
+records and compares (run 16). ``fix_route.png`` is the routed 1.3 top and
+``grade_route.png`` the routed 2.1 top (run 21b's layouts, drawn from the same DEFs in the
+working checkout), and ``schedule_1.3.rst`` and ``port_arrivals_1.3.rst`` are copied from
+``make fix-checks`` in run 21b.
 
 RTL freeze
 ----------

@@ -48,19 +48,19 @@ iqc_top,wire_length_um,570283
 iqc_top_1200,bench_cycles,124265
 iqc_top_1200,bench_latency_cycles,9
 iqc_top_1200,bench_samples_per_cycle,8
-iqc_top_1200,cell_area_um2,6989.14
+iqc_top_1200,cell_area_um2,7069.26
 iqc_top_1200,core_area_um2,63745.9
 iqc_top_1200,die_area_um2,64959.9
 iqc_top_1200,excepted_endpoints,226
 iqc_top_1200,exceptions,11
-iqc_top_1200,hold_slack_ns,0.007805
+iqc_top_1200,hold_slack_ns,0.008939
 iqc_top_1200,max_delays_ns,0.8
 iqc_top_1200,period_ns,0.83333
-iqc_top_1200,power_mw,156.153
-iqc_top_1200,setup_slack_ns,0.006613
-iqc_top_1200,synth_cells,27002
-iqc_top_1200,timed_endpoints,39062
-iqc_top_1200,wire_length_um,575985
+iqc_top_1200,power_mw,156.228
+iqc_top_1200,setup_slack_ns,0.014966
+iqc_top_1200,synth_cells,26878
+iqc_top_1200,timed_endpoints,39142
+iqc_top_1200,wire_length_um,587721
 iqc_top_eco,bench_cycles,110435
 iqc_top_eco,bench_latency_cycles,9
 iqc_top_eco,bench_samples_per_cycle,8
@@ -77,6 +77,22 @@ iqc_top_eco,setup_slack_ns,0.010462
 iqc_top_eco,synth_cells,26787
 iqc_top_eco,timed_endpoints,39046
 iqc_top_eco,wire_length_um,594000
+iqc_top_fix,bench_cycles,110435
+iqc_top_fix,bench_latency_cycles,9
+iqc_top_fix,bench_samples_per_cycle,8
+iqc_top_fix,cell_area_um2,6839.06
+iqc_top_fix,core_area_um2,63745.9
+iqc_top_fix,die_area_um2,64959.9
+iqc_top_fix,excepted_endpoints,226
+iqc_top_fix,exceptions,11
+iqc_top_fix,hold_slack_ns,0.007798
+iqc_top_fix,max_delays_ns,0.9
+iqc_top_fix,period_ns,0.941176
+iqc_top_fix,power_mw,138.183
+iqc_top_fix,setup_slack_ns,0.019567
+iqc_top_fix,synth_cells,26722
+iqc_top_fix,timed_endpoints,39137
+iqc_top_fix,wire_length_um,584344
 iqc_top_metal,bench_cycles,110435
 iqc_top_metal,bench_latency_cycles,9
 iqc_top_metal,bench_samples_per_cycle,8
