@@ -15,11 +15,15 @@ release 1.1, with 50 of its spare cells. Release 1.1 added the clip flags (``CLI
 The lanes, ports, pins, outline and clock tree of all three are those of 1.0, and 1.2
 keeps every cell of 1.1 in its place with its master, fill included. Release 1.1 lacks the
 clipped-capture flag and reads revision 1; release 1.0 also lacks the clip flags and the
-spare cells and reads revision 0. Every release builds from this repository: ``make top``
-and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1, and
-``make metal`` and ``make handoff`` give 1.2. Release 2.0 is release 1.2 at 1.2 GHz, built
-anew with 1.0's outline and pins (``make grade`` and ``make handoff-1200``, section "Release
-2.0" below). The *release notes* name the commit of each.
+spare cells and reads revision 0. Release 1.3 is release 1.2 with three faults at the
+ports mended and ``ID`` revision 3, laid out anew with 1.0's lane, outline and pins
+(section "Release 1.3" below). Every release builds from this repository: ``make top``
+and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1, ``make
+metal`` and ``make handoff`` give 1.2, and ``make fix`` and ``make handoff-1.3`` give 1.3.
+Release 2.1 is release 1.3 at 1.2 GHz, built anew with 1.0's outline and pins (``make
+grade`` and ``make handoff-1200``, section "Release 2.1" below); it replaces release 2.0,
+the same grade of 1.2, which was not signed off. The *release notes* name the commit of
+each.
 
 Masks changed in 1.2
 ~~~~~~~~~~~~~~~~~~~~
@@ -66,55 +70,87 @@ The via column names the via that every differing cut belongs to. The generated 
 vias are the same in both layouts. No M1 wire changes, but the M1 mask still differs,
 because it holds the landing pads of the VIA12 cuts that 1.2 removes and adds.
 
-Release 2.0, the 1.2 GHz grade
+Release 1.3
+-----------
+
+Release 1.3 replaces release 1.2 in place. Its top LEF equals 1.0's (``make
+check-lef-dropin-1.3``), its lane is 1.0's, and its clocks, constraints and port budgets
+are 1.0's. Every other file of its hand-off set is new, since the top is laid out anew:
+``make handoff-1.3`` writes the set into ``build/handoff_1.3`` from
+``build/iqc_top_fix/9_eco.odb``, with the reference pins of its own sign-off and its own
+skew schedule record. Firmware sees three changes (*IQC specification*, sections
+"Resets" and "Loopback capture", and *IQC interface*, section "Registers"):
+
+- An access that ends with ``pslverr`` at a ``rst_dsp_n`` pulse is never performed after
+  the reset, however short the pulse.
+- A capture that ``rst_obs_n`` cuts, or that starts while it is asserted, sets
+  ``STATUS.capture_done`` when it ends and reads invalid, so the firmware sequence below
+  goes on to a refused FIT instead of waiting.
+- A refused ``LOAD`` or ``FIT`` start leaves the register's fields as they were.
+
+``ID`` reads 0x0003_1A06. The figures that differ from 1.2 at the ports (run 21b):
+
+=========================================== ======================== ========================
+figure                                      1.2 (run 17)             1.3 (run 21b)
+=========================================== ======================== ========================
+top root to the latest clk_dsp sink, SS     474.8 ps                 477.7 ps
+latest clk_obs sink, SS                     289.4 ps                 305.8 ps
+lane clock pin to its sinks, in place, SS   164.3 ps                 163.9 ps
+power, sign-off workload                    138.15 mW                138.18 mW
+static IR drop, top                         1.15% VDD, 1.26% VSS     1.15% VDD, 1.00% VSS
+=========================================== ======================== ========================
+
+.. include:: ../runs/port_arrivals_1.3.rst
+
+Release 2.1, the 1.2 GHz grade
 ------------------------------
 
-Release 2.0 replaces release 1.2 in place for a chip whose DAC runs at 9.6 GS/s: ``clk_dsp``
-and ``clk_obs`` at 1.2 GHz, with the function, registers and cycle behaviour of 1.2. Its top
+Release 2.1 replaces release 1.3 in place for a chip whose DAC runs at 9.6 GS/s: ``clk_dsp``
+and ``clk_obs`` at 1.2 GHz, with the function, registers and cycle behaviour of 1.3. Its top
 LEF has 1.0's outline and every pin of 1.0 on the same layer with the same shape, and so
 has its lane's (``make check-lef-dropin-1200``). ``make handoff-1200`` writes its set into
-``build/handoff_1200``, with the same files as the 1.2 set, from the grade's databases
+``build/handoff_1200``, with the same files as the 1.3 set, from the grade's databases
 (``build/iqc_top_1200/9_eco.odb`` and ``build/iqc_lane_1200/8_final.odb``), the reference
 pins of its own sign-off and its own skew schedule record. Its timing views are
 characterized with the grade's constraints, at 833.33 ps.
 
-At the ports the grade differs from 1.2 in these figures (1.2 from run 17, 2.0 from run 18):
+At the ports the grade differs from 1.3 in these figures:
 
 =========================================== ======================== ========================
-figure                                      1.2 (run 17)             2.0 (run 18)
+figure                                      1.3 (run 21b)            2.1 (run 21b)
 =========================================== ======================== ========================
 ``clk_dsp`` and ``clk_obs`` period          941.18 ps                833.33 ps
 ``pclk`` and ``scan_clk`` period            10 ns                    10 ns
-top root to the latest clk_dsp sink, SS     474.8 ps                 546.5 ps
-latest clk_obs sink, SS                     289.4 ps                 306.6 ps
-lane clock pin to its sinks, in place, SS   164.3 ps                 160.5 ps
+top root to the latest clk_dsp sink, SS     477.7 ps                 531.3 ps
+latest clk_obs sink, SS                     305.8 ps                 297.8 ps
+lane clock pin to its sinks, in place, SS   163.9 ps                 160.4 ps
 scheduled clock offsets                     none                     3 groups, 458 registers
-power, sign-off workload                    138.15 mW                156.15 mW
+power, sign-off workload                    138.18 mW                156.23 mW
 lane power, its own workload                5.97 mW                  6.73 mW
-static IR drop, top                         1.15% VDD, 1.26% VSS     1.30% VDD, 1.14% VSS
+static IR drop, top                         1.15% VDD, 1.00% VSS     1.43% VDD, 1.14% VSS
 static IR drop, lane                        0.25%                    0.32%
 timing views                                at 941.18 ps             at 833.33 ps
 =========================================== ======================== ========================
 
-The worst drop of the grade is at the loopback SRAMs on the west edge, VDD at
-``u_lb_capture.gen_bank[1]`` and VSS at ``gen_bank[2]``, as in 1.2. Each timing view of
-the grade (the top's and the lane's, both modes, SS, TT and FF) is written from the
-grade's constraints and layout in a session of its own, so a chip must not mix the views
-of the two grades. In run 18 the grade's top and lane LEFs equalled 1.0's byte for byte,
-and in runs 19 and 20b, built from clean checkouts of ``1bd071a`` and ``02db384``, the
-layouts, LEFs and figures were the same. The grade is not signed off: its top's bench checks stay open on the
-locked bench's four runs (*release notes*, section "Open items of 2.0").
+The worst drop of the 2.1 grade is on the west edge, VDD at a clk_dsp leaf buffer of the
+memory tree (1.43%, 0.07% under the limit) and VSS at a clk_obs leaf buffer (1.14%); 2.0's
+worst points were the loopback SRAMs there. Each timing view of the grade (the top's and
+the lane's, both modes, SS, TT and FF) is written from the grade's constraints and layout
+in a session of its own, so a chip must not mix the views of the two grades. In run 21b,
+built from a clean checkout of ``99065d7``, the grade's top and lane LEFs equalled 1.0's
+byte for byte, and the lane is 2.0's. The grade is not signed off: its top's bench checks
+stay open on the locked bench's four runs (*release notes*, section "Open items of 2.1").
 
 The port delays keep their picoseconds (samples 425 ps, loopback 470 ps, DAC 375 ps, APB and
 shift 5 ns), so each counts from the mean arrival below, which the chip's DAC and
-up-converter clocks must match as for 1.2.
+up-converter clocks must match as for 1.3.
 
 .. include:: ../runs/grade/port_arrivals.rst
 
 Hand-off set
 ------------
 
-``make handoff`` writes the set of the current release, 1.2, into ``build/handoff_1.2``
+``make handoff`` writes the 1.2 set into ``build/handoff_1.2``
 (``HANDOFF=DIR`` names another folder), from the 1.2 database (``build/metal/9_eco.odb``)
 and the lane's final stage (``build/iqc_lane/8_final.odb``). It rebuilds neither level, so
 ``make metal`` must have run first, and its reference pins and skew schedule record come
@@ -123,7 +159,10 @@ session reruns only when the content of its inputs changes, and the copies are r
 when they differ. ``make handoff-1.0`` writes the 1.0 set into ``build/handoff`` from the
 top's ECO stage, and ``make handoff-1.1`` the 1.1 set into ``build/handoff_1.1`` from the
 1.1 ECO database. The lane files of the three sets are the same, and the top's LEF is
-unchanged, since neither ECO moves the outline, the pins or the routing layers.
+unchanged, since neither ECO moves the outline, the pins or the routing layers. ``make
+handoff-1.3`` writes the 1.3 set into ``build/handoff_1.3`` from the 1.3 top's ECO stage
+(``build/iqc_top_fix/9_eco.odb``) with the same lane files; its top files are all new,
+since 1.3 is a new layout, and its LEF equals 1.0's.
 
 ================================= ============================================ =====================================
 file                              content                                      written by
@@ -350,6 +389,11 @@ and ``build/metal/spares_used.txt`` lists each use with its group, instance, mas
 function). A tie cell of a pin that a used spare gate no longer needs is left in place
 with its output open.
 
+Releases 1.3 and 2.1 are new layouts and put the same 32 sets in from the start, after
+the first global placement (``flow/top/spares.tcl``): 573 cells of 72.7 um2, 66 of them
+scan flops in the clk_dsp chains, in the same twelve groups, placed at the medians of
+their own units. None is used. Their tie nets and names follow the same scheme.
+
 =================== ==== ========================================================================
 group               used left after release 1.2 (tie cells aside)
 =================== ==== ========================================================================
@@ -381,7 +425,8 @@ In release 1.1 the 17 new functional flops and the 64 spare flops are spliced in
 clk_dsp chains, each into the link of its own clock that adds the least wire, never after
 a synchronizer's first stage. ``build/eco/chains.txt`` lists every splice. Release 1.2 takes
 one spare flop (``spare_dac_capture_17``) into the clipped-capture flag and leaves it in its
-place in chain 17, so the chains of 1.2 are those of 1.1.
+place in chain 17, so the chains of 1.2 are those of 1.1. Releases 1.3 and 2.1 stitch
+their chains anew by location, spare flops included, by the same rules as 1.0.
 
 ======= ========= =========== ===========
 chain   clock     1.0 flops   1.1 flops

@@ -241,11 +241,20 @@ Budgets
 - Starting utilization of the lane 58%.
 - Cells: lane 9,769, top 26,475 without its lanes and SRAMs, as synthesized at TAPS 6.
 
-Release 2.0, the 1.2 GHz grade
-------------------------------
+Release 1.3
+-----------
 
-The grade runs ``clk_dsp`` and ``clk_obs`` at 1.2 GHz (833.33 ps) with release 1.2's
-function, latency, outline and pins. Every clk_dsp and clk_obs stage loses 107.8 ps
+Release 1.3 mends three faults of release 1.2 in the register bridge and the capture
+status, with 16 new flops. Its top is laid out anew by the 1.0 stages from the 1.3 RTL
+(``make fix``), on the 1.0 lane with 1.0's constraints, pins and floorplan, and with the
+1.1 spare sets put in from the start. Every budget of this plan holds for it unchanged.
+
+The 1.2 GHz grade
+-----------------
+
+The grade runs ``clk_dsp`` and ``clk_obs`` at 1.2 GHz (833.33 ps) with the function,
+latency, outline and pins of the release it follows: release 2.0 had 1.2's, and release
+2.1, which replaces it, has 1.3's. Every clk_dsp and clk_obs stage loses 107.8 ps
 against 1.0625 GHz, and the port delays keep their picoseconds, so the block's share of
 each input path shrinks by the same amount (the loopback keeps 833.3 - 470 - 28 = 335 ps).
 Both levels are built anew by the 1.0 stages from the grade's RTL, in folders of their own
@@ -322,10 +331,12 @@ Other grade budgets
   minimum, since top registers drive them in both modes. Without it every window bit took
   three hold buffers, about 120 ps of the lane's 200 ps share at SS.
 - IR: 1.30% x 1.2 / 1.0625 = 1.47% at the top's VSS was the starting estimate. The 1.2
-  layout with the grade's SRAM power read 1.28%, with the lanes' power from their
-  Liberty only, so the grid was kept as released. The grade's top reads 1.30% on VDD and
-  1.14% on VSS, worst at the loopback SRAMs of the west block.
+  layout with the grade's SRAM power read 1.28%, with the lanes' power from their Liberty
+  only, so the grid was kept as released. The 2.0 top read 1.30% on VDD and 1.14% on VSS
+  (run 18), and the 2.1 top reads 1.43% on VDD and 1.14% on VSS (run 21b), worst at clock
+  leaf buffers of the west block.
 - Hold: 6.06% of the top's standard-cell area and 3.63% of the lane's were hold buffers
-  in 1.0, against 8%. The grade's are 5.95% and 2.14%, offsets and spares included.
+  in 1.0, against 8%. The 2.1 grade's are 6.60% and 2.14%, offsets and spares included
+  (2.0's top had 5.95%).
 - Spares: release 1.1's groups, kinds and 32 sets go in after the first global placement
   (573 cells, 66 of them scan flops in the clk_dsp chains).

@@ -4,24 +4,25 @@ Release notes
 Each release is named by the commit that ``make signoff`` built and signed off from a clean
 checkout with an empty build folder. Every release builds from the same repository: ``make
 top`` and ``make handoff-1.0`` give 1.0, ``make eco`` and ``make handoff-1.1`` give 1.1,
-``make metal`` and ``make handoff`` give 1.2, and ``make grade`` and ``make handoff-1200``
-give the 1.2 GHz grade, release 2.0.
+``make metal`` and ``make handoff`` give 1.2, ``make fix`` and ``make handoff-1.3`` give
+1.3, and ``make grade`` and ``make handoff-1200`` give the 1.2 GHz grade, release 2.1.
 
-Release 2.0, the 1.2 GHz grade
+Release 2.1, the 1.2 GHz grade
 ------------------------------
 
-Release 2.0 is release 1.2 at 1.2 GHz for a 9.6 GS/s DAC: ``clk_dsp`` and ``clk_obs`` run
+Release 2.1 is release 1.3 at 1.2 GHz for a 9.6 GS/s DAC: ``clk_dsp`` and ``clk_obs`` run
 at 833.33 ps, and the function, the latency of 9 clk_dsp cycles and the behaviour at every
-port in every cycle are those of release 1.2. It has 1.0's outline and pins at both levels,
-so chip integration can swap its views for 1.2's. Both levels are built anew by the 1.0
-stages from the grade's RTL (``make grade``), and releases 1.0, 1.1 and 1.2 still rebuild to
-run 17's final DEFs and netlists byte for byte.
+port in every cycle are those of release 1.3. It has 1.0's outline and pins at both levels,
+so chip integration can swap its views for 1.3's. Both levels are built anew by the 1.0
+stages from the grade's RTL (``make grade``). Release 2.0, the same grade of release 1.2
+(runs 18 to 20), was not signed off, and 2.1 takes its place with the 1.3 mends: its lane
+is 2.0's, byte for byte, and its top differs only by the 1.3 patch ahead of the grade's own.
 
-What differs from 1.2 inside the block:
+What differs from 1.3 inside the block:
 
 - RTL: the sample valid is registered in one flop apart from the samples, and the zeroing
-  of an invalid vector moves behind the register (``eco/rtl_1200.patch``, after 1.1's and
-  1.2's patches). ``u_window.in_q`` holds the same values in the same cycles.
+  of an invalid vector moves behind the register (``eco/rtl_1200.patch``, after the 1.1,
+  1.2 and 1.3 patches). ``u_window.in_q`` holds the same values in the same cycles.
 - Clock tree: three register groups take a scheduled offset after the balanced tree (the
   coefficients, the register read data and the multiplier's products), each within 120 ps of
   the balanced arrival; the schedule record gives the path and the slack on both sides.
@@ -31,86 +32,167 @@ What differs from 1.2 inside the block:
 - Top: 1.0's 722 pins are kept, and the spare cells of 1.1 (groups, kinds and number of sets)
   are put in from the start.
 
-The *IQC integration notes* (section "Release 2.0") give what differs at the ports: clocks,
+The *IQC integration notes* (section "Release 2.1") give what differs at the ports: clocks,
 insertion, power, IR drop and the timing views. The plan's budget for the grade is in the
-*IQC implementation plan*, section "Release 2.0, the 1.2 GHz grade", and the record of its
-runs is ``runs/18_grade.rst``.
+*IQC implementation plan*, section "The 1.2 GHz grade", and the record of the 2.0 runs that
+set it up is ``runs/18_grade.rst``.
 
-Sign-off of 2.0
+Sign-off of 2.1
 ~~~~~~~~~~~~~~~
 
-Release 2.0 is not signed off. ``make signoff`` in a clean checkout of ``02db384`` with
-an empty build folder (run 20b, ``runs/20_signoff.rst``, and run 19 at ``1bd071a`` before
-it) built every level and release anew, to the final DEFs and netlists of runs 17 and 18,
-and printed SIGNOFF PASS on ``iqc_lane_1200`` and SIGNOFF OPEN on ``iqc_top_1200``, with
-SIGNOFF PASS on the lane and on releases 1.0, 1.1 and 1.2. The top's open checks are the
-bench, coverage, mutants and the gate-level bench, all held by the four bench runs in
+Release 2.1 is not signed off. ``make signoff`` in a clean checkout of ``99065d7`` with an
+empty build folder (run 21b, ``runs/21_release13.rst``) printed SIGNOFF PASS on
+``iqc_lane_1200`` and SIGNOFF OPEN on ``iqc_top_1200``. The top's open checks are the bench,
+coverage, mutants and the gate-level bench, all held by the four bench runs in
 ``signoff/pending`` (see below); its other 24 checks passed. Every own check of ``make
-grade-checks`` passed in the same run, and wrote the hand-off set.
+grade-checks`` passed in the same run, wrote the hand-off set and ran the port trace
+against 1.3.
 
 =============================== ====================== ========================================
 figure                          lane                   top
 =============================== ====================== ========================================
-setup at SS (sign-off)          +13.5 ps               +6.6 ps
-hold at FF (sign-off)           +10.6 ps               +7.8 ps
-flat timing, both levels                               +12.4 ps setup, +8.2 ps hold
-static IR drop                  0.32%                  1.30% VDD, 1.14% VSS
-power                           6.73 mW                156.15 mW
-cells, synthesized              9,848                  27,002 (26,992 logic)
+setup at SS (sign-off)          +13.5 ps               +15.0 ps
+hold at FF (sign-off)           +10.6 ps               +8.9 ps
+flat timing, both levels                               +12.9 ps setup, +9.2 ps hold
+static IR drop                  0.32%                  1.43% VDD, 1.14% VSS
+power                           6.73 mW                156.23 mW
+cells, synthesized              9,848                  26,878 (26,868 logic)
 utilization                     67.6%
-hold buffers, cell area         2.14%                  5.95%
-SLVT cells                      5.7%                   18.3%
-clock insertion                 166.6 ps, skew 15.3 ps 546.5 ps to the latest clk_dsp sink,
-                                                       306.6 ps on clk_obs
-scheduled offsets               none                   3 groups, at most 98.8 ps from the
-                                                       balanced arrival
+hold buffers, cell area         2.14%                  6.60%
+SLVT cells                      5.7%                   18.2%
+clock insertion                 166.6 ps, skew 15.3 ps 531.3 ps to the latest clk_dsp sink,
+                                                       297.8 ps on clk_obs
+scheduled offsets               none                   3 groups, 458 registers, at most
+                                                       101.0 ps from the balanced arrival
 coverage, lines and branches    100%, 100%             open (bench runs open); 99.2%, 98.7% at
                                                        941 ps
-mutants, all and control        30 of 30, 20 of 20     open (bench runs open); 28 of 30, 18 of
+mutants, all and control        30 of 30, 20 of 20     open (bench runs open); 28 of 30, 19 of
                                                        20 at 941 ps
-gate-level bench                pass                   16 of 24 items (the four open runs
-                                                       fail); 24 of 24 at 941 ps
+gate-level bench                pass                   16 of 24 items (the four open runs fail)
 RTL equal to the netlist                               proved (make top-equivalence)
 DRC and LVS                     0, clean               0, clean
 =============================== ====================== ========================================
 
 The insertion, hold, SLVT and flat figures are those of ``make grade-checks`` (``make
 measure-lane``, ``measure-top``, ``measure-flat``); the others are the sign-off's. The
-figures at 941 ps come from ``make grade-standin`` (run 19g, and the same in run 20b),
-which runs the locked bench, coverage, mutants and the gate-level bench on the grade's
-RTL and netlists at release 1.2's periods, where the bench's fit time and restart window
-were taken; it signs nothing off. The equivalence proof of the synthesized top against
-its RTL ran within run 20b. Both LEFs passed the drop-in check against 1.0's and equal 1.0's
-byte for byte, and the top's abstract check passed 15 of 15.
+figures at 941 ps come from ``make grade-standin``, which runs the bench, coverage,
+mutants and the gate-level bench on the grade's RTL and netlists at release 1.3's periods,
+where the locked bench's fit time and restart window were taken; it signs nothing off.
+Both LEFs passed the drop-in check against 1.0's.
 
-Open items of 2.0
+Open items of 2.1
 ~~~~~~~~~~~~~~~~~
 
-- The locked bench fails four of its twelve runs at the grade's periods, on release 1.2's
+- The locked bench fails four of its twelve runs at the grade's periods, on release 1.3's
   RTL as on the grade's. ``test=fit +case=fit2`` expects fit done at 30,154 +/- 12
   clk_dsp cycles after the FIT write, a figure taken at 941 ps, and reads 30,168, since the
   write's and the interrupt's pclk crossings last more clk_dsp cycles. The three
   ``test=loopback`` runs restart a capture by APB writes timed in pclk and expect the
   restart inside the first capture's 128 rows, which at 833 ps last 106.7 ns instead of
-  120.5 ns. Coverage and mutants need every run to pass, so they stop on the top. The
-  gate-level bench passed every other run on both netlists. At 941 ps the same bench
-  passes all twelve runs on the grade's RTL and netlists (run 19g); that shows the
-  function but is not the grade's sign-off, and no bench of the grade's own times the
-  four cases at 833 ps. At 833 ps the grade's RTL gives release 1.2's port values, cycle
-  by cycle, in all twelve runs, the four failing ones included (run 20a, ``make
-  grade-trace``). The fit itself takes 30,067 clk_dsp cycles at both periods; the FIT
-  write's crossing (50 ns) and the interrupt's (about 30 ns) are what the bench counts
-  in more cycles. The locked bench passes on the grade's RTL from 860 ps (1.163 GHz);
-  the fit time holds from 845 ps and the restart window from 860 ps (run 19h).
-- The mutant survivors 7, 8, 96 and 103 of every release survive on the grade's RTL too
-  (run 19g). Each is proved equivalent to the RTL at the ports of a scope that masks it,
-  from the reset on, so no bench can kill them (run 20c, ``make mutant-proofs``). The
-  proofs do not cover states that only a scan load reaches.
-- The top's setup at sign-off (+6.6 ps) is 5.8 ps under the flow's timer and flat timing
-  (+12.4 ps) on the same layout.
+  120.5 ns. Coverage and mutants need every run to pass, so they stop on the top, and the
+  gate-level bench fails the same four runs. At 941 ps the same bench passes all twelve
+  runs on the grade's RTL and netlists; that shows the function but is not the grade's
+  sign-off, and no bench of the grade's own times the four cases at 833 ps. At 833 ps
+  the grade's RTL gives release 1.3's port values, cycle by cycle, in all twelve runs,
+  the four failing ones included (run 21a, ``make grade-trace``). The fit itself takes
+  30,067 clk_dsp cycles at both periods; the FIT write's crossing (50 ns) and the
+  interrupt's (about 30 ns) are what the bench counts in more cycles (run 20a, on release
+  1.2's RTL). On release 2.0's RTL the locked bench passed from 860 ps (1.163 GHz), the
+  fit time from 845 ps and the restart window from 860 ps (run 19h).
+- Mutants 7, 8 and 97 (96 in 1.2's numbering) are proved equivalent at the ports of a
+  scope that masks them, from the reset on, so no bench can kill them (``make
+  mutant-proofs``, on release 1.2's RTL, whose modules are the same text). The proofs do
+  not cover states that only a scan load reaches.
+- The top's static drop on VDD reads 1.43% against 1.5%, at a clk_dsp leaf buffer of the
+  memory tree on the west edge; 2.0 read 1.30% there. The grid was not changed.
 - The sign-off's rtl check of every top leaves about 211 of 23,000 compare points to
-  random cycles; the project's own proof (``make top-equivalence``) covers them, and ran
-  within run 20b.
+  random cycles; the project's own proof (``make top-equivalence``) covers them.
+
+Release 1.3
+-----------
+
+Release 1.3 mends three faults of release 1.2 at the ports, which simulation against the
+*IQC specification* and the *IQC integration notes* found (*design review*, rows F1 to F3):
+
+- After a ``rst_dsp_n`` pulse short enough to end before the APB side saw it, the clk_dsp
+  side could take the request that the APB side raised meanwhile, so a write or start
+  that ended with ``pslverr`` was performed after the reset. The clk_dsp side now takes no
+  request after its reset until the flush handshake that follows it has ended.
+- A capture that ``rst_obs_n`` cut, or that started while it was asserted, ended invalid
+  and never complete, so ``STATUS.capture_done`` never set and firmware that waits for it
+  stopped. The end of every capture now sets ``capture_done``.
+- A refused ``LOAD`` or ``FIT`` start wrote its register's set and step. A refused start
+  now writes none of its register's fields.
+
+``ID`` reads revision 3. Nothing else changes at the ports: the function, the latency of 9
+clk_dsp cycles, the clocks, the port budgets, the outline and the pins are those of 1.2
+(the top's LEF equals 1.0's byte for byte). The RTL and bench changes are patches applied
+after 1.2's (``eco/rtl_1.3.patch``, ``eco/bench_1.3.patch``); the bench adds checks for
+each fault at the end of three of its twelve runs, and each check fails on release 1.2's
+RTL.
+
+The top is laid out anew by the 1.0 stages from the 1.3 RTL (``make fix``, in
+``build/iqc_top_fix``), on the 1.0 lane and with 1.0's constraints and pins, and with
+release 1.1's spare cells (groups, kinds and number of sets) put in from the start, as in
+the grade. An ECO on the 1.2 database was not taken. The mends need 16 new flops, and the
+ECO script of 1.1 copies cones by the names of a synthesized netlist, which 1.2's
+hand-mapped spares do not have. A new layout of the top takes minutes and keeps the lane,
+the pins and the outline.
+
+Sign-off of 1.3
+~~~~~~~~~~~~~~~
+
+Release 1.3 is commit ``99065d7``. ``make signoff`` in a clean checkout of it with an
+empty build folder (run 21b, ``runs/21_release13.rst``) printed SIGNOFF PASS on
+``iqc_top_fix``, release 1.3 (28 checks passed), as on the lane and on releases 1.0, 1.1
+and 1.2, and every own check of ``make fix-checks`` passed: measurements, flat timing,
+hold classes, the equivalence proof of the synthesized top, the scan flush (21,404 flops
+in 24 chains), the four-state check, the schedule record, the hand-off set with its
+abstract check, and the LEF drop-in check against 1.0.
+
+=============================== ========================================
+figure                          top 1.3 (run 21b)
+=============================== ========================================
+setup at SS (sign-off)          +19.6 ps
+hold at FF (sign-off)           +7.8 ps
+flat timing, both levels        +12.5 ps setup, +8.0 ps hold
+static IR drop                  1.15% VDD, 1.00% VSS
+power                           138.18 mW
+cells, synthesized              26,722 (26,712 logic)
+utilization                     55.5%
+hold buffers, cell area         5.89%
+SLVT cells                      13.0%
+clock insertion                 477.7 ps to the latest clk_dsp sink,
+                                305.8 ps on clk_obs; lanes in place
+                                163.9 ps, skew 17.8 ps
+skew across the hierarchy       51.1 ps
+spare cells                     573, 72.7 um2, 66 of them scan flops
+coverage, lines and branches    99.2%, 98.7%
+mutants, all and control        28 of 30, 19 of 20
+gate-level bench                24 of 24 items
+RTL equal to the netlist        proved (make fix-equivalence)
+DRC and LVS                     0, clean
+=============================== ========================================
+
+The clock, hold and SLVT figures are those of ``make fix-checks`` (``measure-top``,
+``measure-flat``), the others the sign-off's. The hand-off set is in
+``build/handoff_1.3`` (``make handoff-1.3``), with the lane files of 1.0.
+
+Open items of 1.3
+~~~~~~~~~~~~~~~~~
+
+- Mutants 7, 8 and 97 survive (96 in 1.2's numbering). Their modules are the same text as
+  in 1.2, where they are proved equivalent at the ports of a scope that masks them
+  (``tests/mutants/README.rst``), so no bench can kill them. Mutant 105 (103 in 1.2) is
+  killed in 1.3 by the capture_cut checks.
+- The bench judges the first fault only for ``DC3`` writes and ``LOAD`` starts. A refused
+  tap-word write or ``STATUS`` clear cannot be told apart at the ports, since the reset
+  keeps the banks and clears the registers; the mend acts on every request alike.
+- The refused-start mend writes the fields and puts them back two cycles later, when the
+  loader's or engine's error pulse comes. No access can read them in between (the bridge
+  is still finishing the write), and no run saw them.
+- The bench's runs took 42 and 43 s together in the partial sign-off and in CI (runs 21a
+  and 21c), over the sign-off's advice of 40 s; in run 21b they stayed under it.
 
 Release 1.2
 -----------
@@ -188,6 +270,10 @@ wrong taps. Its address paths into ``capture_row_q`` have 10.4 ps of setup at SS
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
+- Three faults at the ports, which release 1.3 mends (section "Release 1.3"): a write or
+  start refused at a short ``rst_dsp_n`` can be performed after it, a capture cut by
+  ``rst_obs_n`` sets no ``capture_done``, and a refused ``LOAD`` or ``FIT`` start writes its
+  fields. Release 1.1 and 1.0 have them too.
 - The router moved 1,594 nets (runs 16d and 17d) next to the 177 that the change touched (frozen figure
   ``nets_rerouted``), which shifts the timing of unrelated 1.1 paths by a few ps either way;
   the goal bounds it at 2,000. Holding the other nets as fixed wires while the touched ones
