@@ -104,7 +104,8 @@ Open items of 2.1
   mutant-proofs``, on release 1.2's RTL, whose modules are the same text). The proofs do
   not cover states that only a scan load reaches.
 - The top's static drop on VDD reads 1.43% against 1.5%, at a clk_dsp leaf buffer of the
-  memory tree on the west edge; 2.0 read 1.30% there. The grid was not changed.
+  memory tree on the west edge; 2.0 read 1.30%, worst at a loopback SRAM on the same edge.
+  The grid was not changed.
 - The sign-off's rtl check of every top leaves about 211 of 23,000 compare points to
   random cycles; the project's own proof (``make top-equivalence``) covers them.
 
