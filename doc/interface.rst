@@ -11,7 +11,8 @@ Top ports
 =================== ======= ======= ========= =========================================
 port                width   dir     clock     function
 =================== ======= ======= ========= =========================================
-``clk_dsp``         1       in                main clock, 1.0625 GHz (1.2 GHz in 2.0)
+``clk_dsp``         1       in                main clock, 1.0625 GHz (1.2 GHz in the
+                                              grade, 2.1)
 ``clk_obs``         1       in                observation clock, as clk_dsp, asynchronous
 ``pclk``            1       in                APB clock, 100 MHz, asynchronous
 ``scan_clk``        1       in                shift clock, 100 MHz, used when test_mode is 1

@@ -208,8 +208,8 @@ The capture is invalid when the loopback capture is invalid (section "Loopback
 capture") or ``clipped`` is set. ``CAPTURE`` bit 0 reads that OR and bit 2 reads
 ``clipped`` alone, and a fit start on an invalid capture is refused with
 ``STATUS.fit_err``. ``CLIP``, ``STATUS.clip`` and ``IRQ_EN`` bit 6 behave as in release
-1.1. ``ID`` reads revision 2. The register map and the outcomes of a start meeting a
-clip are in the *IQC interface*, sections "Registers" and "Shared resources".
+1.1. The register map and the outcomes of a start meeting a clip are in the *IQC
+interface*, sections "Registers" and "Shared resources".
 
 Loopback capture
 ----------------
@@ -249,8 +249,8 @@ A write of ``FIT`` with bit 31 set starts a fit of set ``FIT.set`` with step
 ``FIT.mu_shift`` (0 to 15). The engine takes ``FIT.set``, ``FIT.mu_shift`` and ``LB_GAIN``
 when it accepts the start, and a write of them during the fit leaves the running fit
 unchanged. The engine refuses to start, and sets ``STATUS.fit_err``, while a capture runs
-or when the last capture is incomplete or invalid (in release 1.2 also when it is clipped,
-section "Clipped captures").
+or when the last capture is incomplete or invalid (from release 1.2 on, also when it is
+clipped, section "Clipped captures").
 
 Let d[n] be DAC-input capture sample n (row n div 8, sample n mod 8) and u[n] the
 loopback sample n, for n = 0 to 1023.
@@ -344,7 +344,8 @@ reset to succeed must start it on or after the second pclk edge after releasing
 
 ``rst_obs_n`` alone. The clk_obs side stops writing and ignores ``lb_data``; a running
 loopback capture is marked invalid through its own flag into clk_dsp. The row pointer
-keeps its value. Nothing else changes.
+keeps its value. A running capture then ends as section "Loopback capture" says. Nothing
+else changes.
 
 ``presetn`` alone. The pclk side resets. Through its synchronizer and the two flops after
 it, the pclk side sees ``presetn`` at every rising pclk edge from the third after it falls
