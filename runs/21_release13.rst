@@ -110,8 +110,10 @@ CI (21c)
 
 ``.ci/run`` in a fresh clone of ``99065d7``, with an empty HOME and a bare PATH, passed in
 1,129 s while the whole sign-off ran beside it, and in one of ``9a4b28f`` (the records and
-documents of this run added) in 1,100 s on an otherwise idle machine. On 1.3 it gave coverage 99.2% of lines and
-98.7% of branches and mutants 28 of 30 and 19 of 20, with 7, 8 and 97 alive.
+documents of this run added) in 1,100 s on an otherwise idle machine, and in one of
+``7ccb942`` (four sentences of the specification and the interface changed) in 1,129 s on
+an otherwise idle machine. On 1.3 it gave coverage 99.2% of lines and 98.7% of branches
+and mutants 28 of 30 and 19 of 20, with 7, 8 and 97 alive.
 
 What was not checked
 --------------------
